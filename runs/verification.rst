@@ -92,10 +92,19 @@ RTL freeze
 At the freeze commit 765b246 (register arrays packed) ``signoff run
 --only lock,design,bench,coverage,mutants`` passed every check again.
 The packing moved the draw, and one new mutant survives next to 19, 101
-and 106: 33, ``u_lag_removal.normalised_low_5[2]`` inverted. That bit of
-the low partial product of the normalisation changes the result only
-when its carry reaches bit 14 of the rounded sum, which the bench's data
-do not produce; a directed case for it is still to be written.
+and 106: 33, ``u_lag_removal.normalised_low_5[2]`` inverted. The mutant
+is equivalent, so no test can catch it. The other two addends of the
+normalised sum are zero in bits 7:0, so those bits of the low partial
+product never carry, and the corrected value reads only bits 31:14 of
+the sum. This was checked three ways outside the repository: every
+residual against every ``LAG_NORM`` value (4.29e9 pairs) in Python gave
+no difference with bit 2 inverted (and 78,018 with bit 8 inverted), a
+Yosys SAT miter of the normalise-and-saturate logic proved bit 2 equal,
+and the bench with a hand-made copy of the mutant passed all eleven runs
+while a copy with bit 13 inverted failed ten of them. The command's own
+equivalence proof marked 33 equivalent in one run and drew a
+replacement, and left it a survivor in two runs on a loaded machine,
+where its proof log ends without a verdict.
 
 Own checks on the routed netlist
 --------------------------------

@@ -125,7 +125,8 @@ module bist_tb;
     void'($value$plusargs("expect_fail=%h", expect_fail));
     void'($value$plusargs("timeout_us=%d", timeout_us));
 
-    // all three resets, longer than their minimum lengths
+    // all three resets, longer than their minimum lengths and with tck running
+    repeat (4) tap_move(1'b1);
     #(10 * 2 * RING_HALF);
     pix_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -133,6 +134,9 @@ module bist_tb;
     #(20 * 2 * PIX_HALF);
 
     // Test-Logic-Reset to Run-Test/Idle, MBIST instruction
+    // the TAP reset synchronizer takes the first two tck edges after trst_n
+    // rises, so tms is held high for five before Run-Test/Idle.
+    repeat (5) tap_move(1'b1);
     tap_move(1'b0);
     scan_ir(MBIST, ir_captured);
     if (ir_captured !== IR_CAPTURE) begin
