@@ -16,16 +16,17 @@ ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := design.json $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) constraints/flow.sdc \
                 constraints/func.sdc flow/config.mk
-FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/supply_pads.tcl flow/tracks.tcl flow/fastroute.tcl \
+FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/via_trim.tcl flow/supply_pads.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/config.mk
-CTS_INPUTS := flow/clock_roots.tcl flow/clock_balance.tcl flow/post_cts.tcl
+CTS_INPUTS := flow/clock_roots.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl \
+              constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
 ROUTE_INPUTS := flow/decap.tcl
 FINAL_INPUTS := flow/config.mk
 
-.PHONY: synth floorplan place cts global-route route final gds ci-flow bench early check-floorplan outline power-sources \
+.PHONY: synth floorplan place cts global-route route final gds eco ci-flow bench early check-floorplan outline power-sources \
         place-report placement-image layout-image FORCE
 
 synth: $(STAMPS)/synth.done
@@ -69,8 +70,16 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done $(STAMPS)/place.hash | outline
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# hold in each sign-off mode on its own after the flow's repair, func last so
+# that the functional setup is the last one that repair reads
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash | outline
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	ODB=$(RESULTS)/4_1_cts.odb OUT=$(RESULTS)/4_2_hold_shift.odb SDC=constraints/shift.sdc \
+	  VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/mode_hold.tcl 2>&1 | tee $(WORK)/logs/4_2_hold_shift.log
+	ODB=$(RESULTS)/4_2_hold_shift.odb OUT=$(RESULTS)/4_cts.odb SDC=constraints/func.sdc \
+	  VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/mode_hold.tcl 2>&1 | tee $(WORK)/logs/4_2_hold_func.log
 	touch $@
 
 $(STAMPS)/global_route.done: $(STAMPS)/cts.done $(STAMPS)/global_route.hash | outline
@@ -84,6 +93,31 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done $(STAMPS)/route.hash | outline
 # 6_final.odb, 6_final.v and the GDS as the flow streams it
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Electrical and hold repair on the routed block, one sign-off mode a session,
+# and the final views and GDS of the changed database in a flow variant of
+# their own
+ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline
+	rm -rf $(ECO) && mkdir -p $(ECO)
+	cp $(RESULTS)/6_final.odb $(ECO)/eco_base.odb
+	input=$(ECO)/eco_base.odb; \
+	for mode in shift func; do \
+	  ODB=$$input ECO_WORK=$(ECO)/$$mode FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_$$mode.log; \
+	  ODB=$$input OUT=$(ECO)/eco_$$mode.odb SDC=constraints/$$mode.sdc ECO_WORK=$(ECO)/$$mode \
+	    VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO)/eco_$$mode.log; \
+	  input=$(ECO)/eco_$$mode.odb; \
+	done; \
+	cp $$input $(ECO)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO)/
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # through global placement, held to the constraints, macros and supplies
@@ -120,14 +154,14 @@ placement-image: $(STAMPS)/place.done
 	$(PYTHON_EXE) scripts/placement_image.py --def $(WORK)/3_place.def --out doc/images/placement.png
 
 # routed layout picture for the README
-layout-image: $(STAMPS)/final.done
-	$(PYTHON_EXE) scripts/placement_image.py --def $(RESULTS)/6_final.def --out doc/images/layout.png
+layout-image: $(STAMPS)/eco.done
+	$(PYTHON_EXE) scripts/placement_image.py --def $(ECO)/6_final.def --out doc/images/layout.png
 
 # project checks
 
 CHECKS := $(abspath $(BUILD))/checks
-SCAN_NETLIST := $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
-CLOCK_ODB := $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/4_cts.odb)
+SCAN_NETLIST := $(firstword $(wildcard $(ECO)/6_final.v) $(RESULTS)/3_place.odb)
+CLOCK_ODB := $(firstword $(wildcard $(ECO)/6_final.odb) $(RESULTS)/4_cts.odb)
 
 .PHONY: four-state scan-shift bist-netlist bist-rtl clock-check
 
@@ -138,7 +172,7 @@ scan-shift:
 	OUT=$(CHECKS)/scan_shift python3 scripts/scan_shift.py $(or $(NETLIST),$(SCAN_NETLIST))
 
 bist-netlist:
-	OUT=$(CHECKS)/bist_netlist scripts/bist_netlist.sh --netlist $(or $(NETLIST),$(RESULTS)/6_final.v)
+	OUT=$(CHECKS)/bist_netlist scripts/bist_netlist.sh --netlist $(or $(NETLIST),$(ECO)/6_final.v)
 
 bist-rtl:
 	OUT=$(CHECKS)/bist_rtl scripts/bist_netlist.sh

@@ -136,19 +136,27 @@ record pins are 0.76 um apart, 1.52 um on each layer.
 Power grid
 ----------
 
-=================  ===========  =====  ====================  ==========
-Layer              Direction    Width  Pitch                 Rail share
-=================  ===========  =====  ====================  ==========
+=================  ===========  =====  =====================  ==========
+Layer              Direction    Width  Pitch                  Rail share
+=================  ===========  =====  =====================  ==========
 Metal1 rails       east-west    0.44   one a cell row
-Metal5 straps      east-west    4.0    40, VDD to VSS 20     10%
-TopMetal1 stripes  north-south  10.0   35, VDD to VSS 17.5   29%
+Metal5 straps      east-west    2.4    37.8, VDD to VSS 18.9  6.3%
+TopMetal1 stripes  north-south  10.0   35, VDD to VSS 17.5    29%
 Metal5 macro grid  east-west    4.0    20, over each macro
-=================  ===========  =====  ====================  ==========
+=================  ===========  =====  =====================  ==========
 
 Widths and pitches are in um. The rails reach TopMetal1 through via
 stacks cut to four columns, so that Metal2 to Metal4 keep most of their
 tracks under the stripes. The Metal5 straps form a grid of their own
-because they run parallel to the rails. The macro grid is dense enough
+because they run parallel to the rails. That grid and the rails' stacks
+do not see each other, so each strap is centred between two rails, 5.5
+rows above the core's lower edge and then every ten rows, 0.38 um clear
+of the rails' via pads. A strap over a rail gave overlapping TopVia1
+arrays and Metal5 notches there (rules TV1.a, TV1.b and M5.b), and over
+a rail of the other net a supply short. The macro grid's straps reach
+out to the nearest TopMetal1 stripe of their net, over the rails beside
+the macro, so ``flow/via_trim.tcl`` takes out the rail stacks under them
+(64 stacks), and those rails keep the stacks 35 um apart. The macro grid is dense enough
 that every ``VDD!`` pin (38 um tall at the pin edge) is crossed by at
 least one strap. Nothing is drawn on TopMetal2, which belongs to the
 chip.
@@ -163,14 +171,14 @@ The limit is 2% at 1.25 times the virus power, which is 1.6% (19 mV of
 1.2 V) at the virus power itself. The straps were sized with the
 following estimate. A virus power of 150 mW draws 125 mA a rail, 25 mA a
 pad. TopMetal1 at 29% a rail gives 0.074 ohm/sq north-south and Metal5
-at 10% a rail 1.03 ohm/sq east-west, so the grid acts as a sheet of
-sqrt(0.074 x 1.03) = 0.28 ohm/sq around each pad. Out to 900 um from a
-10 um pad this drops 25 mA x 0.28 / pi x ln(90) = 10 mV. Rails, vias and
-the macro grid add about 2 mV, so the estimate is 12 mV, 1.0% at the
-virus power and 1.25% at 1.25 times it. The estimate was made for
-4.7 mm2 and has not been redone for the present core of 5.13 mm2. The
-drop will be measured by the ``signoff`` power-grid check with the
-workload run's activity after routing.
+at 6.3% a rail 1.62 ohm/sq east-west, so the grid acts as a sheet of
+sqrt(0.074 x 1.62) = 0.35 ohm/sq around each pad. Out to 900 um from a
+10 um pad this drops 25 mA x 0.35 / pi x ln(90) = 12.5 mV. Rails, vias
+and the macro grid add about 2 mV, so the estimate is 14.5 mV, 1.2% at
+the virus power and 1.5% at 1.25 times it. The estimate takes a uniform
+sheet and ignores the macros. The signoff power-grid check measures the
+drop with the workload run's activity (see the README for the figures
+and the run that made them).
 
 Clocks
 ------
@@ -201,12 +209,29 @@ least 0.4 ns of the skew limit for the spread of the flip-flops. In scan
 shift ``tck`` also crosses from the south pins to the ``pix_clk`` root,
 and its insertion is held to the same 3.0 ns.
 
-No run has built a clock tree yet. The flow runs the stock clock tree
-step (``CTS_CLUSTER_SIZE`` 8, ``CTS_BUF_DISTANCE`` 100 um) and has no
-step yet that places the root buffers in the gap or sets the macro
-advance. Every clock figure above is a budget. ``make clock-check``
-measures insertion and skew of each clock in both modes at both corners,
-and the offset of the macro clock pins.
+The tree is built by the flow's tree step (``CTS_CLUSTER_SIZE`` 8,
+``CTS_BUF_DISTANCE`` 300 um) below root buffers that
+``flow/clock_roots.tcl`` places in the west gap, one for each band and
+one for the clock gates. Three scripts follow it. ``flow/clock_fanout.tcl``
+splits every driver in the tree with more than eight loads into groups of
+eight behind one more buffer, because the tree step drives the small
+trees of the TAP and of a lag removal clock gate from one buffer with 16
+loads. ``flow/clock_balance.tcl`` levels the two band branches and the
+gates' branch of ``pix_clk``, and in scan shift the TAP's registers and
+the ring tree against the pixel tree, by chains of buffers at their
+roots. ``make clock-check`` measures insertion and skew of each clock in
+both modes at both corners, and the offset of the macro clock pins (see
+the README for the figures and their run).
+
+Hold is repaired by the flow after the tree with both modes timed at
+once, ``test_mode`` free and ``tck`` exclusive to the functional clocks.
+That leaves out the paths that only one mode shows, such as ``ring_clk``
+into a TAP scan neighbour in ``func`` and ``trst_n`` against the whole
+scan tree in ``shift``, so ``flow/mode_hold.tcl`` repairs hold again in
+each sign-off mode in a session of its own, and only where it misses.
+The flow adds the ``shift`` port budgets on ``tck`` to its own
+constraints so that hold repair on a port sees the functional setup paths
+behind it.
 
 Macro budgets
 -------------

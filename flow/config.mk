@@ -40,10 +40,14 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_pads.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# Extraction after routing raised wide settings nets past the flops' 300 fF
+# and a BIST bus pin past its slew limit, so repair aims 20% below both.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export SCAN_CHAINS = 8
 

@@ -12,6 +12,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizing for the 1.6% static limit (19 mV of 1.2 V at the typical corner).
+# (This estimate was made for 4 um straps every 40 um; the straps are now
+# 2.4 um every 37.8 um, 6.3% a rail, which raises the sheet to 0.34 ohm/sq and
+# the estimate to about 14 mV, 1.2%.)
 # The estimate takes 150 mW of virus power, 125 mA a rail, drawn evenly over
 # 4.7 mm2 and fed from five pads a rail, 25 mA each. With 10 um TopMetal1
 # stripes every 35 um (29% a rail, 0.074 ohm/sq seen north-south) and 4 um
@@ -32,16 +35,26 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # The Metal5 straps run parallel to the rails, so they sit in a grid of their
 # own: in the rails' grid pdngen takes the space between them for channels
-# that it cannot repair (PDN-0179).
+# that it cannot repair (PDN-0179). Being in another grid, they are unseen by
+# the rails' Metal1 to TopMetal1 stacks, which therefore must never meet them:
+# a strap over a rail of its own net gave overlapping TopVia1 arrays (TV1.a,
+# TV1.b) and Metal5 notches (M5.b), and over a rail of the other net a
+# VDD-VSS short. Each strap is 2.4 um wide and centred between two rails
+# (rows are 3.78 um; a strap's centre lies 5.5 rows above the core's lower
+# edge, and then every 10 rows), which leaves 0.38 um of Metal5 space to the
+# rails' via pads, above the 0.21 um of rule M5.b.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 4.0 -pitch 40.0 -offset 20.0 -spacing 16.0
+add_pdn_stripe -grid straps -layer Metal5 -width 2.4 -pitch 37.8 -offset 20.79 -spacing 16.5
 add_pdn_stripe -grid straps -layer TopMetal1 -width 10.0 -pitch 35.0 -offset 8.0 -spacing 7.5 \
   -extend_to_boundary
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # macros: Metal5 across the Metal4 supply pins, dense enough that VDD! (38 um
-# tall at the pin edge) is crossed by at least one strap
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
+# tall at the pin edge) is crossed by at least one strap. The straps stay
+# within the macro's halo: drawn over its boundary they reached the rails
+# beside the macro and met the rails' via stacks there (TV1.a, TV1.b). The
+# core's TopMetal1 stripes cross every macro, so they join the straps there.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0 -spacing 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -36,6 +36,20 @@ proc test_gate {block name input test_mode output} {
   return $gate
 }
 
+# The gates come after the flow has buffered the ports, so each scan port
+# gets its own buffer here, placed at its pin.
+proc port_buffer {block name port input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # scan flip-flops in walk order
 set flops {}
 foreach inst [$block getInsts] {
@@ -69,10 +83,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "chain $chain ends on a synchronizer's first stage"
   }
 
-  # scan input, gated by test_mode
+  # scan input, buffered at the port and gated by test_mode
   set head [lindex $members 0]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  port_buffer $block "scan_in_buffer_$chain" "scan_in\[$chain\]" [scan_net $block "scan_in\[$chain\]"] $buffered
   set gated [odb::dbNet_create $block "scan_in_gated_$chain"]
-  test_gate $block "scan_in_gate_$chain" [scan_net $block "scan_in\[$chain\]"] $test_mode $gated
+  test_gate $block "scan_in_gate_$chain" $buffered $test_mode $gated
 
   set previous $gated
   foreach inst $members {
@@ -99,7 +115,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set out [odb::dbNet_create $block "scan_out_chain_$chain"]
   $term connect $out
-  set gate [test_gate $block "scan_out_gate_$chain" $previous $test_mode $out]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set gate [test_gate $block "scan_out_gate_$chain" $previous $test_mode $gated]
+  port_buffer $block "scan_out_buffer_$chain" "scan_out\[$chain\]" $gated $out
   lassign [[lindex $members end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED

@@ -9,8 +9,8 @@ RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # PLACED=1 takes a placed database for development: ideal clocks, parasitics
 # estimated from placement, and neither SPEF nor GDS.
-views: ODB ?= $(RESULTS)/6_final.odb
-views: GDS ?= $(RESULTS)/6_final.gds
+views: ODB ?= $(ECO)/6_final.odb
+views: GDS ?= $(ECO)/6_final.gds
 PLACED ?=
 
 .PHONY: views signoff
@@ -74,8 +74,8 @@ endif
 # reads the flow's results through its build variable. The level is rebuilt to GDS, then the command and every own check run, each
 # to the end, so that one failure hides none of the others. The command's
 # SIGNOFF OPEN (every failure pending) does not fail the target.
-FINAL_TARGET ?= final
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_TARGET ?= eco
+FINAL_NETLIST ?= $(ECO)/6_final.v
 SIGNOFF_LOGS := $(abspath $(BUILD))/checks/signoff
 
 signoff:

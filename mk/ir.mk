@@ -2,7 +2,7 @@
 
 # The activity and parasitics are those of the last full sign-off run, whose
 # power check also leaves each instance's power beside them.
-IR_ODB ?= $(RESULTS)/6_final.odb
+IR_ODB ?= $(ECO)/6_final.odb
 IR_SPEF ?= $(PARASITICS)/typ_1p20V_25C.spef
 IR_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 IR_SOURCES ?= $(CONFIG)

@@ -3,14 +3,17 @@ design = "design.json"
 # 57,000 cells and twelve macros on 5.1 mm2: every tool gets four times its time-out
 patience = 4
 
-# the flow's build folder, as make's BUILD (signoff run ... -D build=FOLDER)
+# the flow's build folder, as make's BUILD (signoff run ... -D build=FOLDER),
+# and the flow variant of the layout: eco after the change on the routed
+# block, base for the flow's own routing
 [vars]
 build = "build"
+variant = "eco"
 
 [files]
 synth = "$build/orfs/results/ihp-sg13g2/mozarkite_xic/base/1_2_yosys.v"
-odb = "$build/orfs/results/ihp-sg13g2/mozarkite_xic/base/6_final.odb"
-gds = "$build/orfs/results/ihp-sg13g2/mozarkite_xic/base/6_final.gds"
+odb = "$build/orfs/results/ihp-sg13g2/mozarkite_xic/$variant/6_final.odb"
+gds = "$build/orfs/results/ihp-sg13g2/mozarkite_xic/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

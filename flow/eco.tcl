@@ -1,0 +1,107 @@
+# Engineering change on the routed block in one sign-off mode: electrical
+# repair and hold repair against extracted parasitics, then incremental
+# global and detailed routing of the nets that changed. Each mode runs in a
+# session of its own.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set work $::env(ECO_WORK)
+file mkdir $work
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(VIEWS)/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(VIEWS)/${sram}_fast_1p32V_m55C.lib
+read_db $::env(ODB)
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# Parasitics come from a session of their own (flow/extract.tcl), since
+# extraction drops the router's patches from the database it runs on.
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/$corner.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+proc summary {label} {
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns" $label \
+          [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay min -group_path_count 10 -format end
+}
+summary before
+
+# a mode with nothing to mend keeps its routing untouched
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                  [sta::max_fanout_violation_count]}]
+if {$misses == 0 && [sta::worst_slack_cmd min] >= 0.0} {
+  puts "eco: nothing to change"
+  file copy -force $::env(ODB) $::env(OUT)
+  exit
+}
+
+# pins and places of every signal net, to find the nets the change touches
+proc net_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set before [net_state $block]
+
+# Fill and decap cells make way for the new cells. Decap goes back in before
+# detailed routing, where it keeps M1.b clean, and plain fill after it.
+remove_fillers
+source $::env(PROJECT_ROOT)/flow/fastroute.tcl
+global_route -start_incremental
+
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+detailed_placement
+check_placement
+source $::env(PROJECT_ROOT)/flow/decap.tcl
+
+global_route -end_incremental
+
+set after [net_state $block]
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "eco: $changed nets changed"
+
+set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(OUT)
+
+# the changed block's parasitics, after the database is written
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $work/nominal_after.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $work/nominal_after.spef >$work/${corner}_after.spef
+  read_spef -corner $corner $work/${corner}_after.spef
+}
+summary after
