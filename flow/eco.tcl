@@ -1,7 +1,6 @@
-# Engineering change on the routed block in one sign-off mode: electrical
-# repair and hold repair against extracted parasitics, then incremental
-# global and detailed routing of the nets that changed. Each mode runs in a
-# session of its own.
+# Engineering change on the routed block in one sign-off mode: hold repair
+# against extracted parasitics, then incremental global and detailed routing
+# of the nets that changed. Each mode runs in a session of its own.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -35,10 +34,37 @@ proc summary {label} {
 }
 summary before
 
-# a mode with nothing to mend keeps its routing untouched
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                  [sta::max_fanout_violation_count]}]
-if {$misses == 0 && [sta::worst_slack_cmd min] >= 0.0} {
+# Drivers over their capacitance limit are swapped for the next size:
+# settings registers of the lag unit with a wide fanout went over 300 fF
+# once extracted, and the sizes below keep their pins.
+proc overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/(Q|X)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+set larger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+set swaps {}
+foreach name [overloaded_drivers] {
+  # the database keeps the brackets of escaped names escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master]} {
+    puts "eco: $name ($master) is over its capacitance limit and has no larger size here"
+    continue
+  }
+  lappend swaps $inst [dict get $larger $master]
+}
+
+# a mode with no hold miss and no overloaded driver keeps its routing
+if {[llength $swaps] == 0 && [sta::worst_slack_cmd min] >= 0.0} {
   puts "eco: nothing to change"
   file copy -force $::env(ODB) $::env(OUT)
   exit
@@ -52,7 +78,7 @@ proc net_state {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
     }
     dict set state [$net getName] [lsort $pins]
   }
@@ -66,13 +92,25 @@ remove_fillers
 source $::env(PROJECT_ROOT)/flow/fastroute.tcl
 global_route -start_incremental
 
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach {inst master} $swaps {
+  puts "eco: [$inst getName] [[$inst getMaster] getName] to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# No repair_design here: it rebuilt the BIST bus for fanout on nets that
+# the loaded parasitics do not describe, and the routed result broke slew by
+# 0.4 ns at the macro pins.
 repair_timing -hold -hold_margin 0.02 -verbose
 detailed_placement
 check_placement
 source $::env(PROJECT_ROOT)/flow/decap.tcl
 
 global_route -end_incremental
+
+# Diodes go in on the global routes, with 30% margin on the ratio, since
+# each round after detailed routing costs another full pass of the router.
+repair_antennas -ratio_margin 30
+check_placement
 
 set after [net_state $block]
 set changed 0

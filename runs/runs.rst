@@ -2,11 +2,12 @@ Runs
 ====
 
 Each run below decided something. Figures are at the slow corner in
-functional mode with ideal clocks and placement parasitics, hold at the
-slow and fast corners, all before hold repair. Overflow is the placer's
-final density overflow, since no run has reached global routing yet, so
-no run has a DRC count. Area is standard cells without the macros
-(1.80 mm2); utilization counts both over the core.
+functional mode unless the row says otherwise. Runs up to placement use
+ideal clocks and placement parasitics, with hold before repair; later
+rows name their stage and parasitics. Overflow is the placer's final
+density overflow up to placement and global routing's overflow after it.
+Area is standard cells without the macros (1.80 mm2); utilization counts
+both over the core.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,23 @@ no run has a DRC count. Area is standard cells without the macros
      - 
      - 
      - 
+   * - ``route_second``
+     - 765b246 (RTL freeze) and the flow of 98d7958, fresh build
+     - GDS
+     - +0.003 ns at global route (flow constraints)
+     - 
+     - +0.081 ns at global route
+     - 0 (global route)
+     - 0 (router)
+     - 
+     - 
+   * - ``signoff_base_r2``
+     - ``route_second``, flow variant base
+     - full sign-off
+     - +0.078 ns func slow (extracted), met at every corner
+     - 0 (setup)
+     - -0.076 ns func slow, -0.137 ns func fast, -0.289 ns shift slow
+     - 0 (global route)
+     - 0 markers outside the macros, no short
+     - 1.04 mm2 (59,198 placed cells)
+     - 55.4%

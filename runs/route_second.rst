@@ -1,0 +1,94 @@
+Second layout, from the frozen RTL
+==================================
+
+The RTL of the freeze (765b246) went through the flow of commit 98d7958
+in a fresh build folder, from synthesis to GDS, and then through the
+change on the routed block (``make eco``). The flow changes answer the
+misses of ``signoff_second``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in ``signoff_second``
+     - Cause found
+     - Change
+   * - TV1.a, TV1.b, M5.b markers; VDD-VSS short on Metal5
+     - 4 um Metal5 straps every 40 um lay over rails. The rails' Metal1
+       to TopMetal1 stacks, drawn by another grid, put TopVia1 arrays
+       into the straps' own arrays, and under a strap of the other net
+       a VDD stack met VSS Metal5 at (35.58, 30.24). The macro grid's
+       straps reached past the macros over the rails beside them.
+     - Straps 2.4 um wide, centred between rails every ten rows; the
+       macro grid without ``-grid_over_boundary``; ``flow/via_trim.tcl``
+       removes the 64 rail stacks still under macro straps
+   * - nine scan ports without a buffer
+     - the chain gates are added after the flow buffers the ports
+     - a ``sg13g2_buf_2`` at each scan port in ``flow/scan_stitch.tcl``
+   * - fanout 16 on two clock roots
+     - the tree step drives the TAP's and a clock gate's small trees
+       from one buffer
+     - ``flow/clock_fanout.tcl`` splits drivers above eight loads
+   * - hold into the TAP (-0.51 ns), removal of ``trst_n`` (-0.41 ns)
+     - the flow's exclusive clock groups hid the paths that only one
+       mode has
+     - ``flow/mode_hold.tcl`` repairs hold misses in each sign-off mode
+       after the tree; the ``shift`` port budgets join the flow's own
+       constraints for repair
+   * - capacitance and slew on settings registers and a BIST pin
+     - repair judged them on placement parasitics
+     - ``CAP_MARGIN`` and ``SLEW_MARGIN`` of 20%, and the change on the
+       routed block swaps drivers still over their limit
+
+A first try of the mode sessions with a hold margin of 0.08 ns put a
+``sg13g2_dlygate4sd3_1`` on ``pix_in_valid`` in ``shift``, ahead of its
+fanout tree, and the functional setup fell from +0.047 to -0.714 ns. The
+sessions now repair only misses, and the flow's repair sees the ``shift``
+port budgets. A second try cut the crossing bounds too late: the
+functional ``set_max_delay`` between the clocks outranked the groups and
+held the ``tck`` output budgets to one ``pix_clk`` period (-12.26 ns at
+``pix_out_sof``), so the crossings are now cut for repair.
+
+Stage figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Note
+   * - synthesis
+     -
+     -
+     - 43,817 cells
+   * - global placement
+     -
+     -
+     - 3,444 iterations; the routability loop stopped after 30 rounds
+       without reaching its target, as in ``route_first``
+   * - clock tree and repair (flow constraints)
+     - +0.018 ns
+     - +0.080 ns
+     - 1,940 hold buffers; two clock drivers split
+   * - mode sessions (placement parasitics)
+     - func +0.047 ns, shift +11.93 ns
+     - func -0.184 to +0.081 ns (1 buffer), shift -0.050 to +0.038 ns
+       (1 buffer, the ``trst_n`` removal)
+     -
+   * - global route
+     - +0.003 ns
+     - +0.081 ns
+     - 0 overflow, 62 hold buffers
+   * - detailed route
+     -
+     -
+     - 0 violations, five antenna rounds, 1 h 43 min on 8 threads
+
+Global routing::
+
+    Metal2          297519        106550           35.81%             0 /  0 /  0
+    Metal3          529969        179539           33.88%             0 /  0 /  0
+    Metal4          730502         79771           10.92%             0 /  0 /  0
+    Metal5          743726        104928           14.11%             0 /  0 /  0
+    Total          2301716        470788           20.45%             0 /  0 /  0

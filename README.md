@@ -14,70 +14,70 @@ scan.
 
 ![routed layout](doc/images/layout.png)
 
-*Routed block (run `route_first` in runs/runs.rst): the twelve macros in
+*Routed block (run `route_second` in runs/runs.rst): the twelve macros in
 four rows with the two logic bands between them, cells coloured by unit
 and fill in grey.*
 
 ## Targets and results
 
-The layout figures come from run `route_first`: the RTL of commit
-b7fa12c through the flow scripts committed at ffb9942, with `signoff run`
-on the routed database. Bench figures are from commit 765b246. Each run
-is recorded in `runs/`.
+The layout figures come from run `signoff_base_r2`: the frozen RTL of
+commit 765b246 through the flow of commit 98d7958 (`runs/route_second.rst`),
+with `signoff run -D build=build/r2 -D variant=base` on the flow's own
+routed database, before the change on the routed block (`make eco`).
+Bench figures are from commit 765b246. Each run is recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0000 | bench `workload` |
 | Latency | 2 lines + 32 = 3,776 clocks | 3,772 clocks | bench `workload` |
-| Setup, slow corner (`func`, `shift`) | 8.69 ns, 0.26 ns uncertainty, 5% OCV | +0.110 ns, +12.3 ns | `route_first`, extracted |
-| Setup, fast corner (`func`, `shift`) | | +2.62 ns, +17.2 ns | `route_first` |
-| Hold, slow and fast (`func`) | 0.05 ns uncertainty | -0.51 ns, -0.32 ns (open) | `route_first` |
-| Hold and removal (`shift`) | | -0.41 ns removal, -0.17 ns hold (open) | `route_first` |
-| Clock insertion | 3.0 ns | 2.89 ns worst (`shift`, slow) | `make clock-check` on the routed database of `route_first` |
-| Clock skew | 0.6 ns | 0.51 ns worst (`shift`, fast), 0.32 ns `func` | same run |
-| Macro clock advance | at most 0.2 ns early | 0.04 to 0.17 ns early | `clock_tree` |
-| Utilization | 53% at placement | 52.9% after global placement, 55.4% routed | `outline`, `route_first` |
+| Setup, slow corner (`func`, `shift`) | 8.69 ns, 0.26 ns uncertainty, 5% OCV | +0.078 ns, +11.67 ns | `signoff_base_r2`, extracted |
+| Setup, fast corner (`func`, `shift`) | | +2.64 ns, +16.91 ns | `signoff_base_r2` |
+| Hold, slow and fast (`func`) | 0.05 ns uncertainty | -0.076 ns, -0.137 ns (open) | `signoff_base_r2` |
+| Hold and removal (`shift`) | | -0.289 ns hold, -0.124 ns removal (open) | `signoff_base_r2` |
+| Clock insertion | 3.0 ns | 2.86 ns worst (`tck` in `func`, slow) | `signoff_base_r2`, `clocks` |
+| Port register skew | signoff's port bars | 0.64 ns of 1.2 ns worst (`shift`, slow) | `signoff_base_r2`, `clocks` |
+| Clock slew | 150 ps at typical | 62.7 ps | `signoff_base_r2`, `clocks` |
+| Utilization | 53% at placement | 55.4% routed | `signoff_base_r2` |
 | Outline | 1.5:1, long side north | die 2,800.98 x 1,867.32 um | `outline` |
-| Cells | about 31,000 | 59,536 routed without fill and decap (40,591 logic cells at placement) | `route_first`, `ci` |
-| Static IR drop | 1.6% at virus power | 0.42% VDD, 0.46% VSS at 107.8 mW | `route_first`, signoff `ir` |
-| Static IR drop, own maps | 2% at 1.25 x virus power | 0.53% VDD, 0.58% VSS (`doc/images/ir_VDD.png`, `ir_VSS.png`) | `make ir-maps` on `route_first` |
-| Routing | no violation | 0 router violations; one VDD-VSS short (open) | `route_first` |
-| DRC, LVS | clean | DRC: 438 M5.b, 2,244 TV1.a, 18,034 TV1.b markers in the grid's TopVia1 stacks; LVS: one supply short (open) | `signoff_second` |
+| Cells | about 31,000 | 59,198 placed (40,694 logic cells, 8,154 registers) | `signoff_base_r2` |
+| Static IR drop | 1.6% at virus power | 0.47% VDD, 0.49% VSS at 108.4 mW | `signoff_base_r2`, `ir` |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts | `signoff_base_r2` |
+| DRC | clean | 0 markers outside the macros (862 rules) | `signoff_base_r2` |
+| LVS | clean | clean | `signoff_base_r2` |
+| Electrical | Liberty and SDC limits | 12 pins over 300 fF (open); slew, fanout and port buffers pass | `signoff_base_r2` |
 | Scan | 8 balanced chains | 8 chains of 1,014 and 1,015 flip-flops | `ci_flow` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 16 views, abstract pins equal to the ports | `make views` on `route_first` |
-| Memory BIST | all 12 macros from the TAP | passes on the RTL and the placed netlist; a stuck bit is caught | `make bist-netlist` |
+| Memory BIST | all 12 macros from the TAP | passes on the RTL; a stuck bit is caught | `make bist-rtl` |
 
 ## Status
 
-The block is not signed off: the second full run (`runs/signoff_second.rst`)
-gave SIGNOFF FAIL with 23 checks passed. Closed: the RTL of all six units with BIST,
-TAP and scan ports (RTL freeze at commit 765b246); the reference model;
-the self-checking bench (eleven runs, all passing, with coverage and
-mutants passing in `signoff`); constraints for `func` and `shift`; the
-flow from synthesis to GDS on the designed floorplan and clock tree;
-setup at every corner and mode; clock insertion and skew; static IR drop
-at the virus load, also at 1.25 times its power in the project's own
-maps. The virus power (107.8 mW) averages the whole workload run,
-configuration and drain included, so it may read up to a third low.
+The block is not signed off. The run on the flow's own routing
+(`signoff_base_r2`) gave SIGNOFF FAIL with 23 checks passed. Every check
+that the last full run failed on the grid or the netlist now passes: DRC
+has no marker outside the macros, LVS and routing have no short, the
+`rtl` comparison passes on the layout of the frozen RTL, and fanout, slew
+and the scan port buffers pass. Closed besides: the RTL of all six units
+with BIST, TAP and scan ports (RTL freeze at commit 765b246); the
+reference model; the self-checking bench (eleven runs, all passing, with
+coverage and mutants passing in `signoff`); constraints for `func` and
+`shift`; the flow from synthesis to GDS; setup at every corner and mode;
+clocks; static IR drop at the virus load. The virus power (108.4 mW)
+averages the whole workload run, configuration and drain included, so it
+may read up to a third low.
 
-Open, each with its figure in `signoff/pending`: hold in `func` on one
-scan neighbour into the TAP and removal of `trst_n` in `shift`, both
-caused by the TAP's delayed clock; hold on `tdi` and one macro input in
-`shift`; fanout of two small clock roots, capacitance of two lag setting
-registers, slew on one BIST write pin and nine scan ports without a
-buffer; one VDD-VSS short on Metal5; DRC markers in the power grid's
-TopVia1 stacks under the landing pads; the own BIST check on the routed
-netlist (Icarus), not diagnosed; and the `rtl` comparison, whose cause
-(unpacked register arrays named differently by synthesis and by the
-check) was fixed in the RTL at 765b246 after this layout was made. The
-layout has to be rebuilt from the frozen RTL, and the remaining misses
-closed by an ECO stage on the routed database.
+Open, each with its figure in `signoff/pending`: hold in `func` at macro
+address pins and in `shift` at the TAP's state register, removal of
+`ring_rst_n` in `shift`, and capacitance on twelve lag settings
+registers. These are what `make eco` repairs on the routed block, and the
+sign-off run on its layout is still to be made; the `record` check needs
+that run with `--record`. The own BIST check on a routed netlist and the
+IR maps, clock check, scan shift and four-state runs on this layout are
+still to be made.
 
 The cell count is well above the planned 31,000. With two lag terms, the
-fewest the specification allows, the logic needs about 40,600 cells; the
+fewest the specification allows, the logic needs about 40,700 cells; the
 kit's flip-flops all have a reset pin, so each flip-flop without a reset
-takes a tie cell (8,696), and the clock tree and hold repair add about
-2,000 buffers.
+takes a tie cell, and the clock tree and hold repair add about 2,000
+buffers.
 
 ## RTL freeze
 
@@ -99,7 +99,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `bash .ci/run` | the test command: bench, coverage and mutants through `signoff`, model tests, flow through placement with its checks, early sign-off and the floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make eco` | the flow stages; `make eco` repairs hold and overloaded drivers on the routed block in each mode and writes the layout that sign-off reads |
 | `make signoff` | the whole level from a clean checkout: flow, `signoff run`, every own check and the hand-off views |
 | `make views`, `make ir-maps`, `make layout-image` | hand-off views, IR maps at 1.25 x virus power, layout picture |
 | `make check-floorplan`, `make early` | floorplan targets and early sign-off on the placed database |
