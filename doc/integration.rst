@@ -24,7 +24,7 @@ the top's ports and that the supply pins lie on TopMetal1 alone.
      - Source
    * - GDS
      - block
-     - the flow's ``6_final.gds``
+     - the flow's ``6_final.gds`` after ``make eco``
    * - LEF abstract
      - block
      - ``write_abstract_lef``, supply pins on the landing pads

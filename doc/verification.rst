@@ -150,8 +150,9 @@ equivalence, clock-domain crossings, timing in both modes at both
 corners, electrical limits, placement and routing, the power grid, IR
 drop, DRC and LVS. The RTL checks are recorded in
 ``runs/verification.rst`` and the full runs on the routed block in
-``runs/route_first.rst`` and ``runs/signoff_second.rst``. Every failing
-item stands in ``signoff/pending`` with its figure.
+``runs/route_first.rst``, ``runs/signoff_second.rst`` and, for the layout
+of the frozen RTL, ``runs/route_second.rst``. Every failing item stands
+in ``signoff/pending`` with its figure.
 
 Own checks
 ----------

@@ -92,3 +92,55 @@ Global routing::
     Metal4          730502         79771           10.92%             0 /  0 /  0
     Metal5          743726        104928           14.11%             0 /  0 /  0
     Total          2301716        470788           20.45%             0 /  0 /  0
+
+Sign-off of the flow's own routing
+----------------------------------
+
+``signoff run signoff/mozarkite_xic.toml -D build=build/r2 -D variant=base``
+(run ``signoff_base_r2``, 56 minutes, DRC 3,347 s)::
+
+    SIGNOFF FAIL mozarkite_xic (not signed off): 23 passed; failed: rtl, routing,
+      drc, lvs, electrical; open: slack, record
+    figures: synth_cells=43805 cell_area_um2=1.0396e+06 power_mw=108.41
+      setup_slack_ns=0.077923 hold_slack_ns=-0.28884
+
+``rtl``, ``routing``, ``drc`` and ``lvs`` failed only on pending rows that
+nothing fails under any more, and those rows are removed: DRC found no
+marker outside the macros (the 774 NW.b1 and 3,869 M2.b markers of the
+deck lie inside the SRAM black boxes, as before), and there is no short.
+What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff_second``
+     - ``signoff_base_r2``
+   * - DRC markers
+     - 20,716
+     - 0
+   * - supply shorts
+     - 1
+     - 0
+   * - ``rtl`` registers differing
+     - 488 of 8,035
+     - 0
+   * - hold, ``func``
+     - -0.508 ns
+     - -0.076 ns slow, -0.137 ns fast (macro address pins)
+   * - hold, ``shift``
+     - -0.17 ns
+     - -0.289 ns (``tms`` to the TAP's state register)
+   * - removal, ``shift``
+     - -0.41 ns (``trst_n``)
+     - -0.124 ns (``ring_rst_n``)
+   * - capacitance over 300 fF
+     - 16 pins
+     - 12 pins
+   * - fanout, slew, port buffers
+     - 2, 1 and 9 misses
+     - none
+
+The hold and removal misses come from the routed clock tree and wires,
+which the placement parasitics of the mode sessions did not have. They
+are what the change on the routed block (``make eco``) is for.

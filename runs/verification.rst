@@ -139,3 +139,36 @@ database and does not compile):
        skew 0.509 ns (``tck``, ``shift``, fast), macro clocks 0.019 to
        0.167 ns early; wire parasitics estimated from the database,
        since the script does not yet read the sign-off SPEF names
+
+Own checks on the layout of the frozen RTL
+------------------------------------------
+
+On the layout of ``route_second`` after ``make eco`` (flow variant eco,
+``build/r2``), with the sign-off run's parasitics for the clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make four-state NETLIST=.../eco/6_final.v``
+     - PASS, no unknown control output in 1,591 pix_clk, 271 ring_clk
+       and 343 tck samples
+   * - ``make scan-shift``
+     - PASS, 8 chains of 1,015 flip-flops, 8,120 in all
+   * - ``make bist-netlist``
+     - PASS, done after 46.2 us with fail 000; the stuck-bit model of
+       ``u_line_1`` gave fail 080, exactly its own bit. The miss on
+       ``route_first`` was the script's bench: it moved to Run-Test/Idle
+       while the TAP's reset synchronizer still held the TAP in
+       Test-Logic-Reset, which the RTL hid by starting the synchronizer
+       unknown. The bench now runs tck during the resets and holds tms
+       high for five clocks after them.
+   * - ``make clock-check SPEF=.../parasitics/CORNER.spef``
+     - FAIL, skew 0.824 ns for ``tck`` in ``shift`` at the slow corner
+       against 0.6 ns; insertion 2.894 ns worst (limit 3.0 ns),
+       ``pix_clk`` skew 0.338 ns, macro clocks 0.106 ns early to
+       0.094 ns late. The TAP's registers arrive 0.64 ns after the
+       mean, because their delay chain was sized on placement
+       parasitics. Listed in ``signoff/pending``.
+

@@ -1,6 +1,7 @@
 # usage: ODB=DATABASE [SPEF=FILE] openroad -no_init -exit scripts/clock_tree.tcl
 # A SPEF path that contains CORNER is read once for each corner, with the
-# corner's name in its place. Without SPEF, parasitics are estimated from
+# corner's full name in its place (slow_1p08V_125C, fast_1p32V_m40C), as the
+# sign-off parasitics are named. Without SPEF, parasitics are estimated from
 # placement with the platform's layer RC.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -90,7 +91,8 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef [string map [list CORNER $corner] $::env(SPEF)]
+  set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  read_spef [string map [list CORNER $corner_name] $::env(SPEF)]
 } else {
   source $flow_home/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
