@@ -144,3 +144,42 @@ What is left:
 The hold and removal misses come from the routed clock tree and wires,
 which the placement parasitics of the mode sessions did not have. They
 are what the change on the routed block (``make eco``) is for.
+
+Change on the routed block
+--------------------------
+
+``make eco`` extracted the routed block with the platform's rules (the
+capacitance 12% up at slow and 12% down at fast, as sign-off does; the
+``before`` figures below equal sign-off's), then ran one session a mode,
+``shift`` first. Figures are the sessions' own, worst over both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Change
+     - After
+   * - ``shift``
+     - hold -0.288 ns (107 endpoints), 12 drivers over their
+       capacitance limit
+     - 12 hold buffers; 10 ``sg13g2_sdfrbpq_1`` to ``_2`` (lag settings
+       and state registers), 2 ``sg13g2_buf_1`` to ``_2``; 773 nets
+       rerouted, one antenna round with 2 nets
+     - hold +0.003 ns, setup +11.67 ns
+   * - ``func``
+     - hold +0.003 ns, setup +0.276 ns, no driver over its limit
+     - none
+     - unchanged
+
+The ``shift`` session also cleared the functional hold misses, which sat
+on macro address pins that both modes share. The session took 36 minutes
+on 8 threads, most of it two passes of the detailed router.
+
+A trial of the same script on the layout of ``route_first`` had
+``repair_design`` in it. It rebuilt the shared BIST bus for fanout on
+nets that the loaded parasitics did not describe, and once routed the
+BIST address pins had 1.02 ns of slew and the setup fell to -3.6 ns, so
+the script repairs hold and swaps overloaded drivers only. The trial also
+showed that a script must not be edited while openroad runs it, since it
+reads the file as it goes.
