@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/via_tr
                     flow/scan_replace.tcl
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/config.mk
-CTS_INPUTS := flow/clock_roots.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl \
+CTS_INPUTS := flow/clock_roots.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl flow/corners.tcl \
               constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
 ROUTE_INPUTS := flow/decap.tcl
@@ -99,7 +99,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 # and the final views and GDS of the changed database in a flow variant of
 # their own
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/corners.tcl flow/extract.tcl flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline

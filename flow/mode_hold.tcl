@@ -5,15 +5,7 @@
 # mean tck arrival of the whole scan tree in shift. Each mode runs in a
 # session of its own, since a second read_sdc would add to the first.
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(VIEWS)/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(VIEWS)/${sram}_fast_1p32V_m55C.lib
-read_db $::env(ODB)
+source $::env(PROJECT_ROOT)/flow/corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set ::clock_tree_built 1

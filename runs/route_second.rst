@@ -183,3 +183,50 @@ BIST address pins had 1.02 ns of slew and the setup fell to -3.6 ns, so
 the script repairs hold and swaps overloaded drivers only. The trial also
 showed that a script must not be edited while openroad runs it, since it
 reads the file as it goes.
+
+Sign-off after the change
+-------------------------
+
+``signoff run signoff/mozarkite_xic.toml -D build=build/r2 --record``
+(run ``signoff_final_r2``, 48 minutes on 10 cores) on the layout that
+``make eco`` wrote::
+
+    SIGNOFF PASS mozarkite_xic: 29 passed; not applicable: frozen, rebuilt,
+      levels, faults, record
+    figures: synth_cells=43805 cell_area_um2=1.0411e+06 wire_length_um=3.4184e+06
+      power_mw=108.44 period_ns=8.69 setup_slack_ns=0.27601 hold_slack_ns=0.003024
+
+``record`` was not applicable because this run wrote its 15 figures to
+``runs/signoff.csv``; later runs are compared with them. A first run on
+the same layout was stopped after its timing checks, since every check
+it had finished passed and only the pending rows of the misses that the
+change had mended were failing ("nothing fails under the pending row").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff_base_r2``
+     - ``signoff_final_r2``
+   * - setup, ``func`` slow
+     - +0.078 ns
+     - +0.276 ns
+   * - hold, worst of both modes
+     - -0.289 ns
+     - +0.003 ns (fast)
+   * - removal, ``shift``
+     - -0.124 ns
+     - +0.161 ns
+   * - capacitance over the limit
+     - 12 pins
+     - none
+   * - placed cells
+     - 59,198
+     - 59,290
+   * - DRC markers outside the macros
+     - 0
+     - 0
+
+Not covered by this verdict: the project's clock check fails on the
+skew of ``tck`` in ``shift`` (``runs/verification.rst``), and the
+hold margin at the fast corner is 3 ps.

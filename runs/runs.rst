@@ -142,3 +142,14 @@ both over the core.
      - 0 markers outside the macros, no short
      - 1.04 mm2 (59,198 placed cells)
      - 55.4%
+   * - ``signoff_final_r2``
+     - ``route_second`` after ``make eco`` (flow variant eco), with
+       ``--record``
+     - full sign-off, SIGNOFF PASS
+     - +0.276 ns func slow (extracted), met at every corner
+     - 0 (setup)
+     - +0.056 ns slow, +0.003 ns fast, in both modes
+     - 0 (global route)
+     - 0 markers outside the macros, no short
+     - 1.04 mm2 (59,290 placed cells)
+     - 55.4%
