@@ -88,3 +88,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_clocks"
 max = 3776
+
+# outline at RTL freeze: 53% utilization, 1.5:1 with the long side north
+# (die 2,800.98 x 1,867.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5231000
