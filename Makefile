@@ -19,8 +19,8 @@ SYNTH_INPUTS := design.json $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) const
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/via_trim.tcl flow/supply_pads.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := flow/config.mk
-CTS_INPUTS := flow/clock_roots.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl flow/corners.tcl \
+PLACE_INPUTS := flow/config.mk flow/buffer_padding.tcl
+CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl flow/corners.tcl \
               constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
 ROUTE_INPUTS := flow/decap.tcl
@@ -95,25 +95,34 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# Electrical and hold repair on the routed block, one sign-off mode a session,
-# and the final views and GDS of the changed database in a flow variant of
-# their own
+# Changes on the routed block, each in a session of its own after an
+# extraction of its input: the test clock's delay chains trimmed against the
+# extracted tree, then electrical and hold repair one sign-off mode a session,
+# in two passes, the second acting only where the first left hold short. The
+# final views and GDS of the changed database come from a flow variant of
+# their own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco.tcl flow/corners.tcl flow/extract.tcl flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+              flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
+           MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline
 	rm -rf $(ECO) && mkdir -p $(ECO)
 	cp $(RESULTS)/6_final.odb $(ECO)/eco_base.odb
-	input=$(ECO)/eco_base.odb; \
-	for mode in shift func; do \
-	  ODB=$$input ECO_WORK=$(ECO)/$$mode FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_$$mode.log; \
-	  ODB=$$input OUT=$(ECO)/eco_$$mode.odb SDC=constraints/$$mode.sdc ECO_WORK=$(ECO)/$$mode \
-	    VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO)/eco_$$mode.log; \
-	  input=$(ECO)/eco_$$mode.odb; \
+	ODB=$(ECO)/eco_base.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_trim.log
+	ODB=$(ECO)/eco_base.odb OUT=$(ECO)/eco_trim.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/clock_trim.tcl 2>&1 | tee $(ECO)/clock_trim.log
+	input=$(ECO)/eco_trim.odb; \
+	for step in shift_1 func_1 shift_2 func_2; do \
+	  mode=$${step%_*}; \
+	  ODB=$$input ECO_WORK=$(ECO)/$$step $(ECO_ENV) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_$$step.log; \
+	  ODB=$$input OUT=$(ECO)/eco_$$step.odb SDC=constraints/$$mode.sdc ECO_WORK=$(ECO)/$$step $(ECO_ENV) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO)/eco_$$step.log; \
+	  input=$(ECO)/eco_$$step.odb; \
 	done; \
 	cp $$input $(ECO)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO)/
@@ -177,7 +186,10 @@ bist-netlist:
 bist-rtl:
 	OUT=$(CHECKS)/bist_rtl scripts/bist_netlist.sh
 
+# the final layout is read with sign-off's own parasitics
+CLOCK_SPEF = $(if $(wildcard $(ECO)/6_final.odb),$(PARASITICS)/CORNER.spef)
+
 clock-check:
-	ODB=$(or $(ODB),$(CLOCK_ODB)) SPEF=$(SPEF) openroad -no_init -threads 2 -exit scripts/clock_tree.tcl
+	ODB=$(or $(ODB),$(CLOCK_ODB)) SPEF=$(or $(SPEF),$(CLOCK_SPEF)) openroad -no_init -threads 2 -exit scripts/clock_tree.tcl
 include mk/handoff.mk
 include mk/ir.mk

@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.62
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/buffer_padding.tcl
 export SCAN_CHAINS = 8
 
 # clock tree

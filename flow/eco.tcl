@@ -56,34 +56,21 @@ foreach name [overloaded_drivers] {
   lappend swaps $inst [dict get $larger $master]
 }
 
-# a mode with no hold miss and no overloaded driver keeps its routing
-if {[llength $swaps] == 0 && [sta::worst_slack_cmd min] >= 0.0} {
+# Hold is repaired to 0.06 ns, since the routed result read up to 18 ps
+# below the repair's own figure, and the block is handed off with at least
+# 0.01 ns. A mode whose hold slack is 0.03 ns or more and that has no
+# overloaded driver keeps its routing, so that a second pass changes only
+# what the first left short.
+set hold_margin 0.06
+set hold_floor 0.03
+if {[llength $swaps] == 0 && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
   puts "eco: nothing to change"
   file copy -force $::env(ODB) $::env(OUT)
   exit
 }
 
-# pins and places of every signal net, to find the nets the change touches
-proc net_state {block} {
-  set state {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-set before [net_state $block]
-
-# Fill and decap cells make way for the new cells. Decap goes back in before
-# detailed routing, where it keeps M1.b clean, and plain fill after it.
-remove_fillers
-source $::env(PROJECT_ROOT)/flow/fastroute.tcl
-global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
+eco_open
 
 foreach {inst master} $swaps {
   puts "eco: [$inst getName] [[$inst getMaster] getName] to $master"
@@ -93,38 +80,8 @@ foreach {inst master} $swaps {
 # No repair_design here: it rebuilt the BIST bus for fanout on nets that
 # the loaded parasitics do not describe, and the routed result broke slew by
 # 0.4 ns at the macro pins.
-repair_timing -hold -hold_margin 0.02 -verbose
-detailed_placement
-check_placement
-source $::env(PROJECT_ROOT)/flow/decap.tcl
-
-global_route -end_incremental
-
-# Diodes go in on the global routes, with 30% margin on the ratio, since
-# each round after detailed routing costs another full pass of the router.
-repair_antennas -ratio_margin 30
-check_placement
-
-set after [net_state $block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco: $changed nets changed"
-
-set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+eco_close $work
 write_db $::env(OUT)
 
 # the changed block's parasitics, after the database is written

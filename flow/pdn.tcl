@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizing for the 1.6% static limit (19 mV of 1.2 V at the typical corner).
 # (This estimate was made for 4 um straps every 40 um; the straps are now
-# 2.4 um every 37.8 um, 6.3% a rail, which raises the sheet to 0.34 ohm/sq and
-# the estimate to about 14 mV, 1.2%.)
+# 2.4 um every 30.24 um, 7.9% a rail, and the TopMetal1 stripes 12 um, which
+# puts the sheet at 0.29 ohm/sq and the estimate at about 12 mV, 1.0%.)
 # The estimate takes 150 mW of virus power, 125 mA a rail, drawn evenly over
 # 4.7 mm2 and fed from five pads a rail, 25 mA each. With 10 um TopMetal1
 # stripes every 35 um (29% a rail, 0.074 ohm/sq seen north-south) and 4 um
@@ -26,7 +26,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cells
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 35.0 -offset 8.0 -spacing 7.5 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 35.0 -offset 8.0 -spacing 5.5 \
   -extend_to_boundary
 
 # Metal1 to TopMetal1 stacks are cut to four columns so that Metal2 to Metal4
@@ -41,11 +41,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 # TV1.b) and Metal5 notches (M5.b), and over a rail of the other net a
 # VDD-VSS short. Each strap is 2.4 um wide and centred between two rails
 # (rows are 3.78 um; a strap's centre lies 5.5 rows above the core's lower
-# edge, and then every 10 rows), which leaves 0.38 um of Metal5 space to the
-# rails' via pads, above the 0.21 um of rule M5.b.
+# edge, and then every 4 rows, VDD and VSS in turn), which leaves 0.38 um of
+# Metal5 space to the rails' via pads, above the 0.21 um of rule M5.b.
+# The pitch of 8 rows and the 12 um TopMetal1 stripes come from the virus
+# IR maps (runs/ir_virus.rst): the drop is set by the spread of each tap's
+# current through the grid, and the east-west straps are its weak
+# direction. TopMetal1 then covers 69% of the area, under the 70% of the
+# kit's rule TM1.d.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.4 -pitch 37.8 -offset 20.79 -spacing 16.5
-add_pdn_stripe -grid straps -layer TopMetal1 -width 10.0 -pitch 35.0 -offset 8.0 -spacing 7.5 \
+add_pdn_stripe -grid straps -layer Metal5 -width 2.4 -pitch 30.24 -offset 20.79 -spacing 12.72
+add_pdn_stripe -grid straps -layer TopMetal1 -width 12.0 -pitch 35.0 -offset 8.0 -spacing 5.5 \
   -extend_to_boundary
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 

@@ -1,5 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/clock_fanout.tcl
+source $::env(PROJECT_ROOT)/flow/clock_names.tcl
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+source $::env(PROJECT_ROOT)/flow/buffer_padding.tcl
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
