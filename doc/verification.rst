@@ -45,8 +45,9 @@ fields. The runs are listed in ``design.json`` with their seeds.
        inverse pattern, every unit enabled, full update from the blend
        table
      -
-     - ``FIGURE pixels_per_clock``, ``FIGURE latency_clocks``, state
-       store lookahead
+     - ``FIGURE pixels_per_clock``, ``FIGURE latency_clocks``,
+       ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``, state store
+       lookahead, counts in the virus window
    * - ``vectors`` (1)
      - the model's vectors, every output pixel and the final DRAM
        contents
@@ -111,6 +112,61 @@ compiles the bench and runs all eleven runs. Run ``ci`` records the bench
 at commit 4fb3650 passing 16 of 16 items in 81 s, with
 ``bench_pixels_per_clock`` = 1 (limit at least 1) and
 ``bench_latency_clocks`` = 3,772 (limit 3,776).
+
+Power-virus window
+------------------
+
+Power and IR drop are judged over a window of the ``workload`` run, not
+over the whole run, which also holds configuration, pipeline fill and
+drain. The window is the part of a line slot in which every unit and
+both DRAM streams carry a beat in every clock: from the first output
+pixel of the first frame's row 1 (2P + 28 clocks after its input) to
+the last input pixel of row 3. Line blanking stops every stream, so no
+longer span holds every condition at once. The bench prints the
+window's edges as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``,
+and the ``[power]`` table of ``signoff/mozarkite_xic.toml`` names them as
+``from_ns`` and ``to_ns``.
+
+Every macro's highest functional rate is one read and one write in three
+clocks. A state bank is read for every third pixel and written with
+every third record, and the line and motion stores read and write one
+word of three pixels. Each macro reaches that rate when its unit takes a
+beat in every clock: the state store through the record and pixel
+streams, the line store through stage 3 (the lag field) and the motion
+store through stage 4 (the output pixel, a fixed latency later). The
+bench cannot count macro accesses, because ``signoff`` fails a bench that
+reaches inside the design, so it counts the port beats that drive them.
+In each clock of the window it counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Counted in a clock when
+   * - checkerboard pixels
+     - ``pix_in_valid`` is high and ``pix_in_data`` is the checkerboard
+       value of its position (0xFFFF or 0x0000), the inverse of the
+       previous clock's
+   * - records of the inverse pattern
+     - a record moves, its offset, lag states and previous filtered value
+       are the inverse of its pixel, and every bit of ``st_data`` differs
+       from the previous clock's
+   * - write-back stream saturated
+     - a beat moves with both ``wb_keep`` bits set
+   * - full update
+     - ``pix_out_valid`` is high and the pixel equals the defect unit's
+       output for it, which the bench computes with the filter off
+
+The records of the ``workload`` run come from a fixed pattern in every
+frame, and its write-back still lands in the DRAM model and is checked
+there. The run fails when any count is below the window's length in
+clocks. It was seen to fail with one blend table entry at 250 (0 full
+updates), with ``wb_ready`` low at random (1,492 of 1,508 beats) and with
+records read back from the DRAM model (0 records of the pattern).
+
+In the ``workload`` run (seed 1, ``signoff run --only lock,design,bench``)
+the window is 1,508 clocks, cycles 9,752 to 11,259, from 84,740.905 ns to
+97,845.425 ns. Every count is 1,508.
 
 Resets
 ------

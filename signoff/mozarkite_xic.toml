@@ -81,6 +81,8 @@ reason = "BIST done and fail levels into the TAP"
 # and scripts/check_floorplan.py fails when they no longer lie on them.
 [power]
 mode = "func"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 sources.VDD = [["TopMetal1", 700.58, 1857.32], ["TopMetal1", 1400.58, 1857.32], ["TopMetal1", 2100.58, 1857.32],
                ["TopMetal1", 945.58, 10.00], ["TopMetal1", 1855.58, 10.00]]
 sources.VSS = [["TopMetal1", 683.08, 1857.32], ["TopMetal1", 1383.08, 1857.32], ["TopMetal1", 2118.08, 1857.32],

@@ -507,6 +507,24 @@ module mozarkite_xic_tb;
   int pixels_consuming = 0;
   int max_lookahead = 0;
 
+  // The virus run reads every frame's records from a fixed pattern and
+  // leaves the write-back to the DRAM model, so that no frame meets
+  // records its predecessor has rewritten.
+  bit virus_pattern = 0;
+
+  function automatic logic [15:0] checker_pixel(int index);
+    return (((index / geo_w) + (index % geo_w)) & 1) ? 16'hFFFF : 16'h0000;
+  endfunction
+
+  function automatic logic [127:0] virus_record(int index);
+    if (checker_pixel(index) == 16'hFFFF) return {11'h7FF, 5'h00, 16'h0000, 64'h0000_0000_0000_0000, 16'h4000, 16'h0000};
+    return {11'h000, 5'h1F, 16'hFFFF, 64'hFFFF_FFFF_FFFF_FFFF, 16'hBFFF, 16'hFFFF};
+  endfunction
+
+  function automatic logic [127:0] record_word(int index);
+    return virus_pattern ? virus_record(index) : dram[index];
+  endfunction
+
   // DRAM write stream
   int wb_mode = 0;
   int wb_percent_low = 25;
@@ -549,6 +567,53 @@ module mozarkite_xic_tb;
     return !low;
   endfunction
 
+  // power-virus window
+  int virus_first = NEVER;
+  int virus_last = NEVER;
+  int virus_in_base = 0;
+  int virus_out_base = 0;
+  logic [15:0] virus_cur[];
+  real virus_start_ns = 0.0;
+  real virus_end_ns = 0.0;
+  real virus_edge_ns = 0.0;
+  logic [15:0] virus_pixel_before = 0;
+  logic [127:0] virus_record_before = 0;
+  int virus_clocks = 0;
+  int virus_pixels_in = 0;
+  int virus_records_in = 0;
+  int virus_lag_fields = 0;
+  int virus_filtered_fields = 0;
+  int virus_pixels_out = 0;
+  int virus_full_updates = 0;
+
+  function automatic void virus_sample();
+    if (cycle >= virus_first && cycle <= virus_last) begin
+      int offset;
+      offset = cycle - virus_first;
+      if (cycle == virus_first) virus_start_ns = virus_edge_ns;
+      virus_end_ns = $realtime;
+      virus_clocks++;
+      if (pix_in_valid === 1'b1 && pix_in_data === checker_pixel(virus_in_base + offset)
+          && pix_in_data === ~virus_pixel_before)
+        virus_pixels_in++;
+      if (st_valid && st_ready === 1'b1 && st_data === ~virus_record_before
+          && st_data[15:0] === ~checker_pixel(st_present_index) && st_data[95:32] === {4{~checker_pixel(st_present_index)}}
+          && st_data[111:96] === ~checker_pixel(st_present_index))
+        virus_records_in++;
+      if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
+        if (wb_keep[0] === 1'b1) virus_lag_fields++;
+        if (wb_keep[1] === 1'b1) virus_filtered_fields++;
+      end
+      if (pix_out_valid === 1'b1) begin
+        virus_pixels_out++;
+        if (pix_out_data === virus_cur[virus_out_base + offset]) virus_full_updates++;
+      end
+    end
+    virus_pixel_before = pix_in_data;
+    virus_record_before = st_data;
+    virus_edge_ns = $realtime;
+  endfunction
+
   // pixel clock process
   always @(posedge pix_clk) begin
     int next_cycle;
@@ -564,6 +629,8 @@ module mozarkite_xic_tb;
       if (st_ready !== 1'b0) fail("st_ready high during pix_rst_n");
       if (wb_valid !== 1'b0) fail("wb_valid high during pix_rst_n");
     end
+
+    if (virus_pattern) virus_sample();
 
     // output monitor
     if (checks_on && pix_out_valid === 1'b1) begin
@@ -619,7 +686,7 @@ module mozarkite_xic_tb;
       st_presented = 0;
       if (rec_log.size() - pixels_consuming > max_lookahead) max_lookahead = rec_log.size() - pixels_consuming;
     end
-    if (st_presented) st_data <= dram[st_present_index];
+    if (st_presented) st_data <= record_word(st_present_index);
     if (!st_presented && checks_on && st_mode != 0) begin
       bit offer;
       offer = (next_cycle < st_block_start || next_cycle >= st_block_end);
@@ -627,7 +694,7 @@ module mozarkite_xic_tb;
       if (offer) begin
         logic [127:0] word;
         bit sof;
-        word = dram[st_index];
+        word = record_word(st_index);
         sof = (st_index == 0);
         if (st_pass == force_sof_pass && st_index == force_sof_index) sof = 1;
         st_data <= word;
@@ -1645,15 +1712,12 @@ module mozarkite_xic_tb;
   // runs
   task automatic run_workload();
     settings_t s;
+    frame_c first;
     frame_c last;
     int t;
     set_geometry(1536, 4, 1872);
-    for (int i = 0; i < 1536 * 4; i++) begin
-      bit phase;
-      phase = ((i / 1536) + (i % 1536)) & 1;
-      if (phase) dram[i] = {11'h7FF, 5'h00, 16'h0000, 64'h0000_0000_0000_0000, 16'h4000, 16'h0000};
-      else dram[i] = {11'h000, 5'h1F, 16'hFFFF, 64'hFFFF_FFFF_FFFF_FFFF, 16'hBFFF, 16'hFFFF};
-    end
+    for (int i = 0; i < 1536 * 4; i++) dram[i] = virus_record(i);
+    virus_pattern = 1;
     power_on();
     read_lag_terms();
     s = '0;
@@ -1677,18 +1741,64 @@ module mozarkite_xic_tb;
     for (int k = 0; k < 2; k++) begin
       frame_c f;
       f = new_frame(1536, 4, 1872);
-      for (int p = 0; p < 1536 * 4; p++) f.raw[p] = (((p / 1536) + (p % 1536) + k) & 1) ? 16'hFFFF : 16'h0000;
+      for (int p = 0; p < 1536 * 4; p++) f.raw[p] = checker_pixel(p);
       send_frame(f, t);
       t += 4 * 1872;
+      if (k == 0) first = f;
       last = f;
     end
+
+    // The window lies in the slot of the first frame's row 3, from the
+    // first output of row 1 (2P + 28 after its input) to the last input
+    // pixel of row 3. Only there do every unit and both DRAM streams carry
+    // a beat in every clock, and line blanking stops all of them.
+    begin
+      settings_t unfiltered;
+      logic [127:0] recs[];
+      expect_c e;
+      recs = new[1536 * 4];
+      foreach (recs[p]) recs[p] = virus_record(p);
+      unfiltered = s;
+      unfiltered.ctrl[3] = 1'b0;
+      e = compute_frame(last, unfiltered, recs);
+      virus_cur = e.out;
+      virus_first = first.start + 3 * 1872 + 28;
+      virus_last = first.start + 3 * 1872 + 1535;
+      virus_in_base = 3 * 1536 + 28;
+      virus_out_base = 1536;
+    end
+
     wait_scoreboard();
     expect_flags(5'b00000, 5'b11111, "workload");
     final_checks();
     $display("state store lookahead: up to %0d records", max_lookahead);
+    virus_check();
     $display("FIGURE pixels_per_clock %0.4f", min_rate);
     $display("FIGURE latency_clocks %0d", max_latency);
     finish_run();
+  endtask
+
+  task automatic virus_check();
+    int span;
+    span = virus_last - virus_first + 1;
+    $display("virus window: %0d clocks, cycles %0d to %0d, %0.1f to %0.1f ns", virus_clocks, virus_first, virus_last,
+             virus_start_ns, virus_end_ns);
+    $display("virus window: pixels in %0d, records %0d, lag fields %0d, filtered fields %0d, pixels out %0d, full updates %0d",
+             virus_pixels_in, virus_records_in, virus_lag_fields, virus_filtered_fields, virus_pixels_out,
+             virus_full_updates);
+    $display("FIGURE virus_start_ns %0.3f", virus_start_ns);
+    $display("FIGURE virus_end_ns %0.3f", virus_end_ns);
+    if (virus_clocks != span) fail($sformatf("virus window: %0d of %0d clocks sampled", virus_clocks, span));
+    if (virus_pixels_in < span)
+      fail($sformatf("virus window: %0d of %0d clocks carry a checkerboard pixel", virus_pixels_in, span));
+    if (virus_records_in < span)
+      fail($sformatf("virus window: %0d of %0d clocks move a record of the inverse pattern", virus_records_in, span));
+    if (virus_lag_fields < span || virus_filtered_fields < span)
+      fail($sformatf("virus window: %0d lag and %0d filtered fields in %0d clocks", virus_lag_fields,
+                     virus_filtered_fields, span));
+    if (virus_pixels_out < span || virus_full_updates < span)
+      fail($sformatf("virus window: %0d output pixels, %0d of them full updates, in %0d clocks", virus_pixels_out,
+                     virus_full_updates, span));
   endtask
 
   task automatic run_vectors();
