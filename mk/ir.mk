@@ -15,3 +15,11 @@ ir-maps:
 	mkdir -p $(IR_OUT)
 	ODB=$(IR_ODB) SPEF=$(IR_SPEF) ACTIVITY=$(IR_ACTIVITY) SOURCES=$(IR_SOURCES) OUT=$(IR_OUT) IMAGES=$(IR_IMAGES) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit scripts/ir_maps.tcl 2>&1 | tee $(IR_OUT)/ir_maps.log
+
+# worst-drop tiles of the maps above and what draws their current
+IR_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: ir-hotspots
+
+ir-hotspots:
+	python3 scripts/ir_hotspots.py $(IR_OUT) $(IR_INSTANCES) | tee $(IR_OUT)/hotspots.txt
