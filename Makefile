@@ -96,13 +96,13 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 	touch $@
 
 # Changes on the routed block, each in a session of its own after an
-# extraction of its input: the test clock's delay chains trimmed against the
-# extracted tree, then electrical and hold repair one sign-off mode a session,
-# in two passes, the second acting only where the first left hold short. The
-# final views and GDS of the changed database come from a flow variant of
-# their own.
+# extraction of its input: clock nets renamed without slashes, the test
+# clock's delay chains trimmed against the extracted tree, then electrical
+# and hold repair one sign-off mode a session, in two passes, the second
+# acting only where the first left hold short. The final views and GDS of
+# the changed database come from a flow variant of their own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+ECO_INPUTS := flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
               flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -110,7 +110,8 @@ eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline
 	rm -rf $(ECO) && mkdir -p $(ECO)
-	cp $(RESULTS)/6_final.odb $(ECO)/eco_base.odb
+	ODB=$(RESULTS)/6_final.odb OUT=$(ECO)/eco_base.odb PROJECT_ROOT=$(ROOT) \
+	  openroad -no_init -exit flow/eco_names.tcl 2>&1 | tee $(ECO)/eco_names.log
 	ODB=$(ECO)/eco_base.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_trim.log
 	ODB=$(ECO)/eco_base.odb OUT=$(ECO)/eco_trim.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \

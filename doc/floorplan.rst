@@ -136,27 +136,28 @@ record pins are 0.76 um apart, 1.52 um on each layer.
 Power grid
 ----------
 
-=================  ===========  =====  =====================  ==========
-Layer              Direction    Width  Pitch                  Rail share
-=================  ===========  =====  =====================  ==========
+=================  ===========  =====  =======================  ==========
+Layer              Direction    Width  Pitch                    Rail share
+=================  ===========  =====  =======================  ==========
 Metal1 rails       east-west    0.44   one a cell row
-Metal5 straps      east-west    2.4    37.8, VDD to VSS 18.9  6.3%
-TopMetal1 stripes  north-south  10.0   35, VDD to VSS 17.5    29%
+Metal5 straps      east-west    2.4    30.24, VDD to VSS 15.12  7.9%
+TopMetal1 stripes  north-south  12.0   35, VDD to VSS 17.5      34%
 Metal5 macro grid  east-west    4.0    20, over each macro
-=================  ===========  =====  =====================  ==========
+=================  ===========  =====  =======================  ==========
 
 Widths and pitches are in um. The rails reach TopMetal1 through via
 stacks cut to four columns, so that Metal2 to Metal4 keep most of their
 tracks under the stripes. The Metal5 straps form a grid of their own
 because they run parallel to the rails. That grid and the rails' stacks
 do not see each other, so each strap is centred between two rails, 5.5
-rows above the core's lower edge and then every ten rows, 0.38 um clear
+rows above the core's lower edge and then every four rows, VDD and VSS
+in turn, 0.38 um clear
 of the rails' via pads. A strap over a rail gave overlapping TopVia1
 arrays and Metal5 notches there (rules TV1.a, TV1.b and M5.b), and over
 a rail of the other net a supply short. The macro grid's straps reach
 out to the nearest TopMetal1 stripe of their net, over the rails beside
 the macro, so ``flow/via_trim.tcl`` takes out the rail stacks under them
-(64 stacks), and those rails keep the stacks 35 um apart. The macro grid is dense enough
+(56 stacks), and those rails keep the stacks 35 um apart. The macro grid is dense enough
 that every ``VDD!`` pin (38 um tall at the pin edge) is crossed by at
 least one strap. Nothing is drawn on TopMetal2, which belongs to the
 chip.
@@ -170,12 +171,15 @@ into the ``[power]`` table of ``signoff/mozarkite_xic.toml``.
 The limit is 2% at 1.25 times the virus power, which is 1.6% (19 mV of
 1.2 V) at the virus power itself. The straps were sized with the
 following estimate. A virus power of 150 mW draws 125 mA a rail, 25 mA a
-pad. TopMetal1 at 29% a rail gives 0.074 ohm/sq north-south and Metal5
-at 6.3% a rail 1.62 ohm/sq east-west, so the grid acts as a sheet of
-sqrt(0.074 x 1.62) = 0.35 ohm/sq around each pad. Out to 900 um from a
-10 um pad this drops 25 mA x 0.35 / pi x ln(90) = 12.5 mV. Rails, vias
-and the macro grid add about 2 mV, so the estimate is 14.5 mV, 1.2% at
-the virus power and 1.5% at 1.25 times it. The estimate takes a uniform
+pad. TopMetal1 at 34% a rail gives 0.063 ohm/sq north-south and Metal5
+at 7.9% a rail 1.30 ohm/sq east-west, so the grid acts as a sheet of
+sqrt(0.063 x 1.30) = 0.29 ohm/sq around each pad. Out to 900 um from a
+12 um pad this drops 25 mA x 0.29 / pi x ln(75) = 10 mV. Rails, vias
+and the macro grid add about 2 mV, so the estimate is 12 mV, 1.0% at
+the virus power and 1.25% at 1.25 times it. The east-west straps are the
+weak direction. The stripes cover 69% of the area with TopMetal1, under
+the 70% of the kit's rule TM1.d, and the straps' pitch of eight rows
+was the step taken from the first virus maps (``runs/ir_virus.rst``). The estimate takes a uniform
 sheet and ignores the macros. The signoff power-grid check measures the
 drop with the workload run's activity (see the README for the figures
 and the run that made them).

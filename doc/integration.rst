@@ -2,19 +2,45 @@ Chip integration
 ================
 
 Mozarkite-XIC is placed in the chip as one hardened block,
-``mozarkite_xic``, of 2,800.98 x 1,867.32 um (run ``outline``). Its
-signals are on Metal2 to Metal5, its power grid reaches up to TopMetal1,
-and it draws nothing on TopMetal2, which the chip uses for its supply
-straps over the block. The block is timed at the slow corner (1.08 V,
-125 C) and the fast corner (1.32 V, -40 C, with the SRAM model at
--55 C) in two modes, ``func`` and ``shift``.
+``mozarkite_xic``, with its signals on Metal2 to Metal5 and its power
+grid up to TopMetal1. It draws nothing on TopMetal2, which the chip uses
+for its supply straps over the block. The block is timed at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
+SRAM model at -55 C) in two modes, ``func`` and ``shift``, and its views
+are also written at the typical corner (1.20 V, 25 C).
+
+Unless a figure names another run, the figures below come from the
+layout of run ``final_r2``. The views of that layout were written from a
+copy of its database in which the 213 clock buffers and 213 clock nets
+whose names held a '/' were renamed with '_' (see *Timing models*).
+
+Outline and pins
+----------------
+
+The die is 2,800.98 x 1,867.32 um, long side north (run ``outline``).
+The pins are on Metal2 to Metal4 and are spread evenly over their spans.
+
+=====  ============================================  ======================  ==============
+Edge   Ports                                         Span (um)               Layers
+=====  ============================================  ======================  ==============
+north  ``st_*``, over the west gap of row A          x 908.32 to 1,008.00    Metal2, Metal4
+north  ``wb_*``, over the east gap of row A          x 1,792.48 to 1,892.64  Metal2, Metal4
+west   ``pix_clk``, ``pix_rst_n``, ``pix_in_*``      y 1,231.78 to 1,556.42  Metal3
+east   ``pix_out_*``                                 y 310.32 to 633.24      Metal3
+south  ``ring_*``, over the west gap of row D        x 908.32 to 1,008.00    Metal2, Metal4
+south  ``tck``, ``tms``, ``tdi``, ``tdo``,           x 1,792.48 to 1,892.64  Metal2, Metal4
+       ``trst_n``, ``test_mode``, ``scan_*``,
+       over the east gap of row D
+=====  ============================================  ======================  ==============
+
+The macro rows and the gaps are given in the floorplan (*Macros*).
 
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views/`` from the final
-database, and checks that each exists, that the abstract's pins equal
-the top's ports and that the supply pins lie on TopMetal1 alone.
+``make views`` writes every view into ``$(BUILD)/views/`` from the final
+database and checks them. Each timing model and each SDC is written in
+an openroad session that holds only its own corner's libraries.
 
 .. list-table::
    :header-rows: 1
@@ -28,24 +54,83 @@ the top's ports and that the supply pins lie on TopMetal1 alone.
    * - LEF abstract
      - block
      - ``write_abstract_lef``, supply pins on the landing pads
-   * - Liberty timing model
-     - corner (slow, typical, fast)
-     - ``write_timing_model`` in a session of its own per corner, from
-       the ``func`` constraints without driving cells
+   * - Liberty timing model, ``mozarkite_xic_MODE_CORNER.lib``
+     - mode and corner
+     - ``write_timing_model`` from the mode's constraints without driving
+       cells and output loads
    * - netlist
      - block
      - ``write_verilog``, plain and with supplies
    * - SPEF
      - corner
      - the sign-off run's extraction
-   * - SDC
+   * - SDC, ``MODE_CORNER.sdc``
      - mode and corner
      - the mode's constraints with the measured mean clock arrival
        written as a number
 
-The mode SDCs take their port delays from the mean clock arrival at
-the block's registers through a procedure of the sign-off command, so
-the copy for the chip carries that arrival as a number for each corner.
+The mode SDCs take their port delays from the mean clock arrival at the
+block's registers through a procedure of the sign-off command, so the
+copy for the chip carries that arrival as a number for each corner.
+
+The checks are the following:
+
+* every view exists and is not empty, the abstract's pins equal the
+  top's ports, and the supply pins lie on TopMetal1 alone;
+* after the SPEF is read, every net with a load carries parasitics. A
+  driver whose net has no other pin has no wire to extract and is listed
+  instead (333 dummy clock loads and the 11 unread inputs
+  ``st_data[127:117]`` in run ``final_r2``);
+* every model is timed against the block at its corner and mode (see
+  *Timing models*).
+
+Timing models
+-------------
+
+Each model is checked in two ``sta`` sessions per corner and mode, both
+under the hand-off SDC of that corner and mode. One reads the hand-off
+netlist and SPEF, the other the model inside a module of the same
+ports. The rise and fall slack of every port is compared for setup and
+hold, and for the clock-to-output, early and late. The comparison is
+made first under the constraints the model was written with, that is
+without driving cells and derates, and must agree within 20 ps. The
+model's arcs are computed from the same netlist, parasitics and
+constraints, and its only approximation is the output driver's load
+table, which it interpolates at the chip's load. That residual was
+6 ps at most in run ``final_r2``. 20 ps is three times the residual and
+less than half the 50 ps hold uncertainty, so a wrong arc is caught
+before it could use up the margin that the constraints keep for hold.
+
+Two quantities are not held to 20 ps. The model has one clock-to-output
+table, the late one, so its early clock-to-output reads late by the
+block's early and late spread. It is only held against reading early.
+The reset inputs are bounded in ``func`` by ``set_max_delay
+-ignore_clock_latency``, which the model's recovery arcs cannot express,
+so the check shows them without judging them. In ``shift`` they are
+compared like every other input.
+
+The model carries no derate and no input slew, so under the full
+hand-off SDC (with its driving cells and derates) it reads optimistic
+against the block. The chip must keep the following margins on paths
+that it times against the model, or keep to the port budgets, which the
+block's own sign-off meets with derate. Values are in ns, the worst over
+all ports, and come from ``make views`` in run ``final_r2``.
+
+======================  =====  =====  ===============  =====================  ===========================
+Corner and mode         Setup  Hold   Clock-to-output  Early clock-to-output  Early, constraints as written
+======================  =====  =====  ===============  =====================  ===========================
+slow, ``func``          0.288  0.222  0.057            0.056                  0.086
+slow, ``shift``         0.495  0.255  0.039            0.060                  0.090
+typical, ``func``       0.174  0.138  0.030            0.045                  0.061
+typical, ``shift``      0.289  0.159  0.024            0.050                  0.066
+fast, ``func``          0.116  0.088  0.015            0.042                  0.050
+fast, ``shift``         0.172  0.107  0.015            0.047                  0.056
+======================  =====  =====  ===============  =====================  ===========================
+
+The last column is the early clock-to-output under the constraints the
+model was written with. The largest setup margins are at ``tms`` in
+``func`` and at ``scan_en`` in ``shift``, whose fanout is the whole scan
+enable tree.
 
 Pins and budgets
 ----------------
@@ -103,8 +188,9 @@ no path runs from an input to an output.
      -
 
 In ``shift`` every port other than ``tck`` is held to 0 and 20 ns each way
-on ``tck``. The pin spans on each edge are given in the floorplan
-(*Pins*).
+on ``tck``. In the hand-off SDC the mean arrival below is added to each
+input delay and taken from each output delay, so that the delays count
+from the clock pin.
 
 Clocks
 ------
@@ -132,11 +218,27 @@ Clocks
 
 The block is timed with 0.26 ns of setup and 0.05 ns of hold uncertainty
 on every clock. The readout interface and the DRAM controller must be
-clocked from the same ``pix_clk`` and balanced to the block's insertion
-delay, because the pixel and DRAM budgets count from the block's mean
-register arrival. The block's insertion delay is budgeted at 2.8 ns and
-limited to 3.0 ns. It is not measured yet and will be given with the
-timing model once ``make clock-check`` has run on the built tree.
+clocked from the same ``pix_clk`` and balanced to the block's mean
+register arrival, because the pixel and DRAM budgets count from it. The
+ring and the TAP chain are balanced to the arrivals of their own clocks
+in the same way.
+
+=======  ======================  ======================  =================  ======================
+Corner   ``pix_clk`` mean (ns)   ``pix_clk`` range (ns)  ``ring_clk`` mean  ``tck`` mean, ``func``
+                                                                            and ``shift``
+=======  ======================  ======================  =================  ======================
+slow     2.070                   1.862 to 2.265          1.339              2.802, 2.177
+typical  1.342                   1.198 to 1.467          0.856              1.743, 1.420
+fast     0.929                   0.823 to 1.016          0.580              1.187, 0.991
+=======  ======================  ======================  =================  ======================
+
+The mean is the midpoint of the early and late arrival at each
+flip-flop, averaged over the flip-flops with the macros left out, as the
+sessions of ``make views`` print it in run ``final_r2``. The range is
+the earliest and latest arrival at a register without derate, from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
+models. The limit is 3.0 ns
+of insertion and 0.6 ns of skew.
 
 Resets
 ------
@@ -167,6 +269,8 @@ reset or its synchronizer holds, ``st_ready``, ``wb_valid``,
 block discards records up to the next one with ``st_sof`` and ignores
 pixels until a frame start finds that record (specification, *Record
 alignment*). In ``shift`` the reset pins drive the reset trees directly.
+In ``func`` each reset input is bounded to one period of its own clock
+from the pin, without the clock's latency.
 
 Test access
 -----------
@@ -175,9 +279,10 @@ Test access
 multiplexers at the ``pix_clk`` and ``ring_clk`` roots select ``tck``,
 the reset synchronizers are bypassed and the scan ports are ungated.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]`` at the 25 MHz of ``tck``. In run ``ci_flow`` the chains
-held 1,014 and 1,015 flip-flops (8,118 in all). The chains are stitched
-in placement order, so their lengths come with the final netlist.
+``scan_out[7:0]`` at the 25 MHz of ``tck``. The chains are stitched in
+placement order, and in run ``final_r2`` each holds 1,015 flip-flops
+(8,120 in all, ``make scan-shift``), so a full load takes 1,015 shift
+clocks.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 
@@ -201,7 +306,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 ``tdo`` is launched on the rising edge of ``tck``, and the chip's TAP
 chain must retime it to the falling edge at its own pin. A BIST run uses
 ``pix_clk``, which must be running, and halts the pixel path until it
-ends.
+ends. On the netlist of run ``final_r2`` a run ends after 46.2 us with
+every fail bit low (``make bist-netlist``).
 
 Power
 -----
@@ -210,38 +316,65 @@ The supply pins are TopMetal1 landing pads, five for each rail. Each pad
 is as wide as its 10 um TopMetal1 stripe and 20 um long from the die
 edge. Three lie on the north edge on the stripe of their net nearest to
 1/4, 1/2 and 3/4 of the edge, and two on the south edge nearest to 1/3
-and 2/3. Stripes repeat every 35 um, so a pad centre lies within 17.5 um
-of its fraction, and the VDD and VSS pads of a pair are 17.5 um apart
-centre to centre with 7.5 um between them. For the present outline the
-centres are as follows (``[power]`` in ``signoff/mozarkite_xic.toml``,
-written by ``make power-sources``):
+and 2/3. The centres are the points of ``[power]`` in
+``signoff/mozarkite_xic.toml`` (``make power-sources``).
 
-====  ======  ==========================================
-Rail  Edge    Pad centres, x (um)
-====  ======  ==========================================
-VDD   north   700.58, 1,400.58, 2,100.58 (y 1,857.32)
-VSS   north   683.08, 1,383.08, 2,118.08 (y 1,857.32)
-VDD   south   945.58, 1,855.58 (y 10.00)
-VSS   south   928.08, 1,873.08 (y 10.00)
-====  ======  ==========================================
+The currents are those of the sign-off IR analysis of run ``final_r2``
+at the virus power of 108.4 mW (90.3 mA a rail at 1.2 V). Each is the sum
+of the solver's branch currents that leave the pad, and the five sum to
+the rail's current. The drop is linear in the load, so at 1.25 times the
+virus power each current is 1.25 times as large.
+
+====  ======  ========  ========  ===========  ==============
+Rail  Edge    x (um)    y (um)    Current, mA  At 1.25 x, mA
+====  ======  ========  ========  ===========  ==============
+VDD   north   700.58    1,857.32  22.0         27.4
+VDD   north   1,400.58  1,857.32  23.0         28.7
+VDD   north   2,100.58  1,857.32  21.5         26.8
+VDD   south   945.58    10.00     12.0         15.0
+VDD   south   1,855.58  10.00     11.9         14.8
+VSS   north   683.08    1,857.32  23.2         28.9
+VSS   north   1,383.08  1,857.32  24.2         30.2
+VSS   north   2,118.08  1,857.32  22.5         28.1
+VSS   south   928.08    10.00     10.3         12.8
+VSS   south   1,873.08  10.00     10.2         12.8
+====  ======  ========  ========  ===========  ==============
+
+The north pads carry about three quarters of each rail, because three
+of the five pads are there and band N, with the lag multipliers, holds
+about 60% of the cell area at synthesis.
 
 The static IR limit is 2% at 1.25 times the virus power, which the block
-checks as 1.6% at the virus power, fed only at its pads. Because
-the drops of the levels add, the chip must count the block's drop in its
-own budget. The block's grid is sized for an estimated 1.0% at the virus
-power, 1.25% at 1.25 times it (floorplan, *Power grid*), so its planned
-share of a 2% chip budget is 1.25%, and the chip's straps and taps down to
-the pads get the other 0.75%. The share is an estimate until the block's
-drop is measured.
+checks as 1.6% at the virus power, fed only at its pads. Because the
+drops of the levels add, the chip must count the block's drop in its
+own budget. The block's drop in run ``final_r2`` was 0.59% (VDD) and
+0.61% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
+chip budget leaves 1.39% for the chip's straps and taps down to the pads.
 
-The block has no TopMetal2 shape, and ``scripts/check_floorplan.py`` fails
-on one. The chip's TopMetal2 straps over the block must keep the kit's
-rule TM2.bR. Two TopMetal2 lines must be 5 um apart where one of them is
-wider than 5 um and they run side by side for more than 50 um. This holds
-for straps and rings too. Two straps that come down side by side onto a
-VDD and VSS pad pair, each no wider than its pad, keep the 7.5 um between
-the pads. The block cannot measure the rule, so the chip's own check must
-cover its straps over the block.
+TopMetal2 belongs to the chip, and the block has no TopMetal2 shape
+(``scripts/check_floorplan.py`` fails on one). The chip's straps over the
+block must keep the kit's rule TM2.bR, in straps and rings alike: two
+TopMetal2 lines must be 5 um apart where one of them is wider than 5 um
+and they run side by side for more than 50 um. Two straps that come down
+side by side onto a VDD and VSS pad pair, each no wider than its pad,
+keep the 7.5 um between the pads. The block cannot measure the rule, so
+the chip's own check must cover its straps over the block.
+
+Estimates
+---------
+
+The SRAM macro is a black box from its LEF abstract in the layout
+checks, and its timing and power come from the kit's Liberty. The
+following figures rest on those models and are estimates:
+
+* the pad currents and the IR drop, because the power is computed at
+  the typical corner alone, with the macro's typical power model and
+  the typical parasitics. The virus power also averages the whole
+  workload run, configuration and drain included, so it may read low;
+* fast-corner timing of paths that start or end at a macro, because the
+  macro's fast model is at -55 C, not -40 C. No port path reaches a
+  macro, since every port ends at a flip-flop, so the timing models'
+  arcs do not depend on it.
 
 Register ring
 -------------

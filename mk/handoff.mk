@@ -44,14 +44,16 @@ ifeq ($(PLACED),)
 endif
 
 # Timing models and mode budgets, one corner and mode a session. The models
-# are written from constraints without driving cells, which would otherwise
-# count into every arc.
+# are written from constraints without driving cells or output loads. A driving
+# cell would count into every input arc, and write_timing_model keeps the
+# output load in the clock-to-output and then adds the chip's load on top. A
+# session fails on a net that the SPEF leaves without parasitics.
 	for mode in func shift; do \
-	  sed '/set_driving_cell/d' constraints/$$mode.sdc >$(HANDOFF)/$${mode}_undriven.sdc; \
+	  sed -e '/set_driving_cell/d' -e '/set_load/d' constraints/$$mode.sdc >$(HANDOFF)/$${mode}_unloaded.sdc; \
 	done
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in func shift; do \
-	    ODB=$(ODB) CORNER=$$corner MODE=$$mode SDC=$(HANDOFF)/$${mode}_undriven.sdc VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    ODB=$(ODB) CORNER=$$corner MODE=$$mode SDC=$(HANDOFF)/$${mode}_unloaded.sdc VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	      SPEF=$(if $(PLACED),,$(VIEWS)/spef/$$corner.spef) IDEAL_CLOCKS=$(if $(PLACED),1,0) \
 	      openroad -no_init -threads 2 -exit scripts/write_views.tcl 2>&1 | tee $(HANDOFF)/$${mode}_$$corner.log; \
 	  done; \
@@ -62,11 +64,33 @@ ifeq ($(PLACED),)
 	cp $(GDS) $(VIEWS)/gds/mozarkite_xic.gds
 endif
 
+# Each model is timed against the block at its own corner and mode, both from
+# the hand-off netlist, SPEF and SDC. A placed database has no SPEF, so its
+# models go unchecked.
+ifeq ($(PLACED),)
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in func shift; do \
+	    for side in block model; do \
+	      SIDE=$$side CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) WORK=$(HANDOFF)/ports \
+	        sta -no_init -exit scripts/check_views_ports.tcl 2>&1 | tee $(HANDOFF)/ports_$${mode}_$${corner}_$$side.log; \
+	    done; \
+	  done; \
+	done
+endif
+
 	python3 scripts/check_views.py --lef $(VIEWS)/lef/mozarkite_xic.lef --netlist $(VIEWS)/verilog/mozarkite_xic.v \
-	  --power-netlist $(VIEWS)/verilog/mozarkite_xic_power.v \
-	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/mozarkite_xic_$(corner).lib \
-	    $(VIEWS)/sdc/func_$(corner).sdc $(VIEWS)/sdc/shift_$(corner).sdc $(if $(PLACED),,$(VIEWS)/spef/$(corner).spef)) \
+	  --power-netlist $(VIEWS)/verilog/mozarkite_xic_power.v $(if $(PLACED),,--ports $(HANDOFF)/ports) \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,$(VIEWS)/lib/mozarkite_xic_$(mode)_$(corner).lib \
+	    $(VIEWS)/sdc/$(mode)_$(corner).sdc) $(if $(PLACED),,$(VIEWS)/spef/$(corner).spef)) \
 	  $(if $(PLACED),,$(VIEWS)/gds/mozarkite_xic.gds) | tee $(HANDOFF)/check.log
+
+# cells, flip-flops and area of each top-level unit at synthesis
+UNIT_RUN ?= $(notdir $(abspath $(BUILD)))
+
+.PHONY: unit-table
+
+unit-table:
+	python3 scripts/unit_table.py --netlist $(RESULTS)/1_2_yosys.v --run $(UNIT_RUN) --out runs/unit_size.rst
 
 # full sign-off
 

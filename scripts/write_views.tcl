@@ -2,9 +2,11 @@
 #        openroad -no_init -exit scripts/write_views.tcl
 # One corner and one mode a session, since a session with several corners
 # gives every corner's model the slow clock-to-output. SDC must set no driving
-# cell, because write_timing_model would count its delay into every arc.
+# cell and no output load, because write_timing_model would count them into
+# the arcs.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/scripts/check_views_annotation.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set views $::env(VIEWS)
@@ -23,6 +25,13 @@ read_liberty $libs/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $libs/sg13g2_sram/lib/${macro_cell}_$macro_corner.lib
 read_db $::env(ODB)
 
+# one corner loaded
+set libraries [lmap library [get_libs *] {$library name}]
+if {[llength [sta::scenes]] != 1
+    || [lsort $libraries] ne [lsort [list sg13g2_stdcell_$corner ${macro_cell}_$macro_corner]]} {
+  fail "the session of $corner holds [llength [sta::scenes]] corners and the libraries [join $libraries {, }]"
+}
+
 # parasitics
 # Sign-off writes a flat layout's names with '|' as divider, so the divider is
 # taken from each file.
@@ -30,6 +39,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
   read_spef $::env(SPEF)
   sta::set_path_divider /
+  if {![require_parasitics "$mode $corner"]} { fail "nets without parasitics in [file tail $::env(SPEF)]" }
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -50,11 +60,9 @@ foreach clock [all_clocks] {
 }
 
 # timing model
-if {$mode eq "func"} {
-  file mkdir $views/lib
-  write_timing_model -library_name mozarkite_xic_$corner -cell_name mozarkite_xic \
-    $views/lib/mozarkite_xic_$corner.lib
-}
+file mkdir $views/lib
+write_timing_model -library_name mozarkite_xic_${mode}_$corner -cell_name mozarkite_xic \
+  $views/lib/mozarkite_xic_${mode}_$corner.lib
 
 # Port budgets of the mode for the chip. The budgets count from the mean clock
 # arrival at the block's registers, so each is written as a number counted
