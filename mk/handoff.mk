@@ -95,9 +95,13 @@ unit-table:
 # full sign-off
 
 # Sign-off writes to its default folder, build/signoff/mozarkite_xic, and
-# reads the flow's results through its build variable. The level is rebuilt to GDS, then the command and every own check run, each
-# to the end, so that one failure hides none of the others. The command's
-# SIGNOFF OPEN (every failure pending) does not fail the target.
+# reads the flow's results through its build variable. The level is rebuilt
+# to GDS, then the command and every own check run, each to the end, so that
+# one failure hides none of the others. The checks that need none of the
+# command's results run beside it; the clock check, the views and the IR
+# maps read its parasitics and activity, so they follow it. The command's
+# SIGNOFF OPEN (every failure pending) does not fail the target. RECORD=1
+# has the command write its figures to runs/signoff.csv.
 FINAL_TARGET ?= eco
 FINAL_NETLIST ?= $(ECO)/6_final.v
 SIGNOFF_LOGS := $(abspath $(BUILD))/checks/signoff
@@ -111,18 +115,28 @@ signoff:
 	  if [ $$2 -eq 0 ]; then echo "$$1 PASS" >>$(SIGNOFF_LOGS)/verdicts; \
 	  else echo "$$1 FAIL" >>$(SIGNOFF_LOGS)/verdicts; failed="$$failed $$1"; fi; \
 	}; \
-	signoff run $(CONFIG) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log || true; \
+	check() { \
+	  status=0; \
+	  $(MAKE) --no-print-directory $$1 >$(SIGNOFF_LOGS)/$${1%% *}.log 2>&1 || status=$$?; \
+	  echo $$status >$(SIGNOFF_LOGS)/$${1%% *}.status; \
+	}; \
+	for name in "four-state NETLIST=$(FINAL_NETLIST)" scan-shift bist-netlist check-floorplan; do \
+	  check "$$name" & \
+	done; \
+	signoff run $(CONFIG) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) $(if $(RECORD),--record) \
+	  2>&1 | tee $(SIGNOFF_LOGS)/signoff.log || true; \
 	last=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/signoff.log | tail -1 || true); \
 	case "$$last" in \
 	  "SIGNOFF PASS") echo "signoff PASS" >>$(SIGNOFF_LOGS)/verdicts ;; \
 	  "SIGNOFF OPEN") echo "signoff OPEN (every failure is pending)" >>$(SIGNOFF_LOGS)/verdicts ;; \
 	  *) echo "signoff FAIL ($${last:-no verdict})" >>$(SIGNOFF_LOGS)/verdicts; failed="$$failed signoff" ;; \
 	esac; \
-	for check in "four-state NETLIST=$(FINAL_NETLIST)" scan-shift bist-netlist clock-check check-floorplan views ir-maps; do \
-	  name=$${check%% *}; \
-	  status=0; \
-	  $(MAKE) --no-print-directory $$check >$(SIGNOFF_LOGS)/$$name.log 2>&1 || status=$$?; \
-	  verdict $$name $$status; \
+	for name in clock-check views ir-maps; do \
+	  check $$name; \
+	done; \
+	wait; \
+	for name in four-state scan-shift bist-netlist check-floorplan clock-check views ir-maps; do \
+	  verdict $$name $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo 1); \
 	done; \
 	echo; \
 	cat $(SIGNOFF_LOGS)/verdicts; \
