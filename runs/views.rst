@@ -24,8 +24,10 @@ their 213 output nets, and the 41 clock gates that drive them lose those
 loads. ``sta`` on the hand-off netlist is not affected, because the
 netlist and the SPEF match there.
 
-The fix belongs in the flow, after the tree is built. For this run the
-renaming was made in a scratch copy of the database, replacing the
+The flow now renames the buffers after the tree is built
+(``flow/clock_names.tcl`` in the tree stage) and the nets at the start of
+``make eco`` (``flow/eco_names.tcl``). For this run, on a layout from
+before that change, the renaming was made in a scratch copy of the database, replacing the
 escaped '/' with '_' in the names of the 213 buffers and of the 213 nets
 that they drive. The three sign-off SPEFs were copied with the same 426
 names changed in their name maps, rather than extracted again, so the
