@@ -1,6 +1,7 @@
-# Engineering change on the routed block in one sign-off mode: hold repair
-# against extracted parasitics, then incremental global and detailed routing
-# of the nets that changed. Each mode runs in a session of its own.
+# Engineering change on the routed block in one sign-off mode: driver
+# swaps, setup sizing and hold repair against extracted parasitics, then
+# incremental global and detailed routing of the nets that changed. Each
+# mode runs in a session of its own.
 
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -27,22 +28,42 @@ proc summary {label} {
 }
 summary before
 
-# Drivers over their capacitance limit are swapped for the next size:
-# settings registers of the lag unit with a wide fanout went over 300 fF
-# once extracted, and the sizes below keep their pins.
-proc overloaded_drivers {} {
+# Drivers over their capacitance limit, or driving a pin over its slew
+# limit, are swapped for the next size: settings registers of the lag unit
+# with a wide fanout went over 300 fF once extracted, and a BIST enable
+# buffer reached 0.63 ns at a macro pin in shift. The sizes below keep
+# their pins.
+proc violations {check} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types $check -violators
   set report [sta::redirect_string_end]
-  set names {}
+  set pins {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)/(Q|X)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      lappend names $name
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc overloaded_drivers {} {
+  set names {}
+  foreach name [concat [violations -max_capacitance] [violations -max_slew]] {
+    # brackets are bus bits on macro pins and ports, and part of the
+    # escaped name in a register's
+    set object {}
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+      if {![llength $object]} { set object [get_pins -quiet $pattern] }
+      if {![llength $object]} { set object [get_ports -quiet $pattern] }
+    }
+    if {![llength $object]} { error "eco: no pin or port $name" }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == output"] {
+      lappend names [get_full_name [get_cells -of_objects $driver]]
     }
   }
   return [lsort -unique $names]
 }
-set larger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+set larger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4
+            sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set swaps {}
 foreach name [overloaded_drivers] {
   # the database keeps the brackets of escaped names escaped
@@ -50,20 +71,27 @@ foreach name [overloaded_drivers] {
   if {$inst eq "NULL"} { error "eco: no instance $name" }
   set master [[$inst getMaster] getName]
   if {![dict exists $larger $master]} {
-    puts "eco: $name ($master) is over its capacitance limit and has no larger size here"
+    puts "eco: $name ($master) is over its limit and has no larger size here"
     continue
   }
   lappend swaps $inst [dict get $larger $master]
 }
 
-# Hold is repaired to 0.06 ns, since the routed result read up to 18 ps
+# Hold is repaired to 0.06 ns, since the routed result read up to 52 ps
 # below the repair's own figure, and the block is handed off with at least
 # 0.01 ns. A mode whose hold slack is 0.03 ns or more and that has no
 # overloaded driver keeps its routing, so that a second pass changes only
 # what the first left short.
 set hold_margin 0.06
 set hold_floor 0.03
-if {[llength $swaps] == 0 && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
+
+# Setup is sized, never buffered, to 0.2 ns where it is under 0.15 ns: on
+# the routed block a new buffer costs a longer detour than the stage gains.
+set setup_margin 0.2
+set setup_floor 0.15
+set setup_short [expr {[sta::worst_slack_cmd max] * 1e9 < $setup_floor}]
+
+if {[llength $swaps] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
   puts "eco: nothing to change"
   file copy -force $::env(ODB) $::env(OUT)
   exit
@@ -80,6 +108,10 @@ foreach {inst master} $swaps {
 # No repair_design here: it rebuilt the BIST bus for fanout on nets that
 # the loaded parasitics do not describe, and the routed result broke slew by
 # 0.4 ns at the macro pins.
+if {$setup_short} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_close $work
 write_db $::env(OUT)

@@ -1,0 +1,79 @@
+IR drop at the virus load (runs power_window_r2, ir_before_r2, ir_after)
+========================================================================
+
+The power check used to average the workload run from reset to drain
+(108.4 mW in run ``signoff_final_r2``), so the drop was not judged at the
+virus load. The workload run now prints the start and end of the window
+in which every virus condition holds in each clock (``virus_start_ns``
+and ``virus_end_ns``, 84,741 to 97,845 ns, 1,508 clocks; see
+``doc/verification.rst``), and ``[power]`` in
+``signoff/mozarkite_xic.toml`` counts activity only there.
+
+Before
+------
+
+Run ``power_window_r2`` is ``signoff run --only power,ir`` on the layout
+of run ``route_second`` (``-D build=build/r2``) with the window set::
+
+   PASS  power        5 of 5 items passed, 172 s
+           note: activity is counted from 84740.9 to 97845.4 ns of the run's 203412
+   PASS  ir           2 of 2 items passed, 577 s
+   figures: power_mw=164.6
+
+The power rose from 108.4 mW over the whole run to 164.6 mW in the
+window: 44.8 mW in the macros, 36.3 mW in the clock tree, 61.7 mW in
+flip-flops and 21.8 mW in combinational cells. The drop at that power
+was 9.2 mV (0.77%).
+
+Run ``ir_before_r2`` drew the maps with ``make ir-maps`` from that run's
+activity and parasitics, at 1.25 times the power
+(``doc/images/ir_before_VDD.png``, ``doc/images/ir_before_VSS.png``),
+and ``scripts/ir_hotspots.py`` listed the worst tiles of 50 um and the
+cells drawing their current (drops at 1.0 times)::
+
+   VDD: mean standard-cell power per 50 um tile 0.042 mW
+     x 900 y 1150: drop 8.80 mV, 1.142 mW (27 x mean), repair buffer 1.117, u_state_store 0.024
+     x 950 y 1800: drop 8.30 mV, 0.773 mW (18 x mean), repair buffer 0.377, u_state_store 0.341, port buffer 0.055
+     x 850 y 1150: drop 8.14 mV, 0.175 mW (4 x mean), clock 0.116, repair buffer 0.038
+   VSS: mean standard-cell power per 50 um tile 0.041 mW
+     x 900 y 1800: drop 9.23 mV, 0.377 mW (9 x mean), port buffer 0.377
+     x 950 y 1800: drop 9.22 mV, 0.899 mW (22 x mean), repair buffer 0.443, u_state_store 0.341, port buffer 0.115
+     x 650 y 650: drop 8.15 mV, 0.251 mW (6 x mean), clock 0.130, repair buffer 0.114
+     x 950 y 900: drop 7.75 mV, 0.269 mW (7 x mean), clock 0.230, repair buffer 0.015
+
+The hot spots and their causes:
+
+* The channel between the west and middle macro columns, above the
+  second macro row (x 900 to 1,000 um, y 1,150 to 1,200 um). About fifty
+  ``sg13g2_buf_4`` repeaters of the bank-muxed 128-bit state read sit
+  there within 50 um, and the checkerboard records toggle every bit of
+  them in each clock: 1.1 mW in one tile, 27 times the mean.
+* The north mouth of the same channel (y 1,800 to 1,900 um), where the
+  state read's input buffers and repeaters meet the state store's
+  registers, the far end of the grid from the south taps and between two
+  north taps.
+* The rows along the lower edge of the second macro row (y 650 to
+  750 um), where the macros' pins are, with the leaf clock buffers of the
+  macro branches and their repeaters.
+* The pixel clock's root buffers in the west gap of the macro rows
+  (x 950 um, y 900 um).
+
+The lag multipliers, named as a risk in the specification, are not among
+the worst tiles: the lag unit draws 11 mW spread over its band.
+
+The drop is mostly the spread of each tap's current through the grid
+(in the own maps of run ``signoff_final_r2`` the mean drop was three
+quarters of the worst), so the grid was
+strengthened in the direction that is weak, and the strong buffers were
+spread:
+
+* Metal5 straps every 8 rows instead of every 10 (7.9% of each rail's
+  area instead of 6.3%), still centred between rails;
+* TopMetal1 stripes 12 um wide instead of 10 (34% a rail; TopMetal1 then
+  covers 69% of the area, under the 70% of rule TM1.d);
+* two free sites each side of every ``sg13g2_buf_16`` and
+  ``sg13g2_buf_8`` and one each side of every ``sg13g2_buf_4``, in
+  detailed placement and after the clock tree
+  (``flow/buffer_padding.tcl``).
+
+The clock frequency and the activity are unchanged.
