@@ -102,7 +102,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 # acting only where the first left hold short. The final views and GDS of
 # the changed database come from a flow variant of their own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+ECO_INPUTS := flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
               flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"

@@ -113,6 +113,7 @@ if {$setup_short} {
     -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+source $::env(PROJECT_ROOT)/flow/macro_hold.tcl
 eco_close $work
 write_db $::env(OUT)
 
