@@ -97,6 +97,9 @@ if {[llength $swaps] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >
   exit
 }
 
+source $::env(PROJECT_ROOT)/flow/macro_hold.tcl
+set macro_pins [macro_hold_pins $hold_margin]
+
 source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 eco_open
 
@@ -113,7 +116,7 @@ if {$setup_short} {
     -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
-source $::env(PROJECT_ROOT)/flow/macro_hold.tcl
+macro_hold_cells $macro_pins
 eco_close $work
 write_db $::env(OUT)
 

@@ -1,8 +1,11 @@
 # repair_timing -hold leaves some macro inputs under its margin: in run
 # route_third u_line_0's A_DIN[22] stayed at 0.021 ns through two rounds
-# with a margin of 0.06 ns. Each macro input still under the margin gets a
-# delay cell of its own in front of the pin. A macro input has more than
-# 5 ns of setup slack, so the cell costs no setup.
+# with a margin of 0.06 ns. Once the repair has started, it reads the nets
+# it has looked at with estimated parasitics in place of the extracted
+# ones, and then sees that pin at 0.06 ns. The macro inputs under the margin
+# are therefore listed before the repair, and each gets a delay cell of its
+# own in front of the pin after it. A macro input has more than 5 ns of
+# setup slack, so the cell costs no setup.
 
 proc macro_hold_pins {margin} {
   sta::redirect_string_begin
@@ -17,10 +20,12 @@ proc macro_hold_pins {margin} {
   return [lsort -unique $pins]
 }
 
-set count 0
-foreach pin [macro_hold_pins $hold_margin] {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
-    -buffer_name hold_macro_$count -net_name hold_macro_net_$count
-  incr count
+proc macro_hold_cells {pins} {
+  set count 0
+  foreach pin $pins {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
+      -buffer_name hold_macro_$count -net_name hold_macro_net_$count
+    incr count
+  }
+  puts "eco: $count delay cells at macro inputs"
 }
-puts "eco: $count delay cells at macro inputs"
