@@ -5,16 +5,5 @@
 
 read_db $::env(ODB)
 source $::env(PROJECT_ROOT)/flow/clock_names.tcl
-
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set first [lindex [split $name /] 0]
-  if {$first eq $name || $first in $modules} continue
-  set new [string map [list \\/ _ / _] $name]
-  if {[$block findNet $new] ne "NULL"} { error "clock names: net $new exists already" }
-  $net rename $new
-  incr renamed
-}
-puts "clock names: $renamed nets renamed"
+rename_slashed [$block getNets] findNet net
 write_db $::env(OUT)

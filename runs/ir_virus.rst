@@ -77,3 +77,66 @@ spread:
   (``flow/buffer_padding.tcl``).
 
 The clock frequency and the activity are unchanged.
+
+After
+-----
+
+The maps of the layout of run ``route_third``, which has the changes
+above, come from ``make ir-maps`` in run ``signoff_r3``
+(``doc/images/ir_VDD.png``, ``doc/images/ir_VSS.png``), with that run's
+activity over the same window (164.6 mW). The hot-spot listing of
+``scripts/ir_hotspots.py``::
+
+   VDD: mean standard-cell power per 50 um tile 0.042 mW
+     x 950 y 1850: drop 8.67 mV, 0.161 mW (4 x mean), port buffer 0.148, u_state_store 0.013
+     x 900 y 1850: drop 8.65 mV, 0.243 mW (6 x mean), port buffer 0.243
+     x 900 y 1150: drop 8.50 mV, 1.122 mW (27 x mean), repair buffer 1.063, u_state_store 0.034, clock 0.024
+   VSS: mean standard-cell power per 50 um tile 0.041 mW
+     x 900 y 1800: drop 9.20 mV, 0.408 mW (10 x mean), port buffer 0.408
+     x 950 y 1800: drop 9.16 mV, 0.637 mW (16 x mean), repair buffer 0.317, u_state_store 0.203, port buffer 0.117
+     x 900 y 1150: drop 8.60 mV, 1.304 mW (32 x mean), repair buffer 1.243, u_state_store 0.037, clock 0.024
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``route_second``)
+     - After (``route_third``)
+   * - Power over the window
+     - 164.6 mW
+     - 164.6 mW
+   * - Sign-off drop at the virus power
+     - 9.20 mV, 0.77%
+     - 9.17 mV, 0.76%
+   * - Own maps, VDD worst at 1.0 and 1.25 times
+     - 8.80 mV, 11.00 mV (0.92%), at (930, 1157)
+     - 8.67 mV, 10.84 mV (0.90%), at (953, 1852)
+   * - Own maps, VSS worst at 1.0 and 1.25 times
+     - 9.23 mV, 11.54 mV (0.96%), at (945, 1849)
+     - 9.20 mV, 11.51 mV (0.96%), at (943, 1849)
+   * - Densest tile
+     - 1.14 mW (VDD map), repeaters at (900, 1150)
+     - 1.12 mW, the same repeaters
+   * - Setup, ``func`` slow
+     - +0.276 ns (``signoff_final_r2``)
+     - +0.0007 ns
+   * - Clock insertion, worst
+     - 2.894 ns
+     - 2.443 ns
+   * - Utilization, routed
+     - 55.4%
+     - 55.4%
+
+The hot spots were not cleared. The grid change lowered the drop only by
+1 to 2%, and the worst point moved from the repeater cluster to the north
+port buffers at the channel's mouth, 0.1 mV above it. One free site
+beside each ``sg13g2_buf_4`` did not spread the repeaters: the cluster
+still draws 1.1 mW in one 50 um tile. The drop at the hot spots is
+therefore local to the cluster, which the estimate in the floorplan
+(a uniform sheet) does not see. The next step is to spread those cells
+themselves, with a placement density limit or blockage in the channels
+where the state read runs and wider padding on its repeaters, and to
+add straps over the channel mouths. The limit (2% at 1.25 times) is met
+with margin in both states. The Metal5 tracks of the north bus still
+route: global routing had no overflow with Metal5 at 14.7% use, and
+detailed routing ended with no violation.

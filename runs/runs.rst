@@ -153,3 +153,55 @@ both over the core.
      - 0 markers outside the macros, no short
      - 1.04 mm2 (59,290 placed cells)
      - 55.4%
+   * - ``clock_trim_r2``
+     - ``route_second`` after ``make eco``, ``flow/clock_trim.tcl`` of
+       33cab8c on a copy
+     - trim of the test clock chains and incremental routing
+     - not timed
+     - 
+     - not timed
+     - 
+     - 0 antenna violations
+     - 
+     - 
+   * - ``power_window_r2``
+     - ``route_second`` after ``make eco``, bench of 4c545fd
+     - ``signoff run --only power,ir``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 164.6 mW at the virus window, 0.77% drop
+     - 
+   * - ``route_third``
+     - flow of 33cab8c from an empty build folder, ``make eco`` of
+       693410b
+     - GDS after ``make eco``
+     - +0.001 ns func slow (own extraction)
+     - 
+     - +0.015 ns (own extraction)
+     - 0 (global route)
+     - 0 (router)
+     - 1.04 mm2 (59,165 placed cells)
+     - 55.4%
+   * - ``signoff_r3``
+     - ``route_third``, ``make signoff RECORD=1`` at 693410b
+     - full sign-off, SIGNOFF FAIL (electrical)
+     - +0.0007 ns func slow (extracted), met at every corner
+     - 0 (setup)
+     - +0.068 ns slow, +0.015 ns fast, in both modes
+     - 0 (global route)
+     - 0 markers outside the macros, no short
+     - 1.04 mm2 (59,165 placed cells)
+     - 55.4%
+   * - ``eco_trial_r3``
+     - ``route_third``, ``flow/eco.tcl`` of 3baebcc and a13a276 on copies
+     - ``signoff run --only parasitics,slack,electrical``
+     - +0.220 ns func slow (extracted)
+     - 0 (setup)
+     - +0.060 ns
+     - 
+     - 
+     - 
+     - 
