@@ -122,7 +122,8 @@ placed cells.
 Not closed besides the three items above: fanout over the kit's limit
 of 8 on some settings registers and repair buffers, which sign-off does
 not judge; the integration notes' figures are from the layout of run
-`route_second` and have not been brought to `route_third`; the virus
+`route_second` (named `final_r2` there) and have not been brought to
+`route_third`; the virus
 power is computed from activity without cell delays, so glitch power is
 left out (a note of the power check).
 
