@@ -78,8 +78,8 @@ The own checks in `make signoff` on that layout all pass: four-state,
 scan shift through 8 chains of 1,015 flip-flops, BIST from the TAP on the
 routed netlist with the stuck bit caught, clock check, floorplan check,
 hand-off views and IR maps. `signoff/pending` lists what is open. CI
-(`.ci/run`) passed from a clean clone of commit 13d46be with an empty
-HOME, 5 steps in 10 minutes.
+(`.ci/run`) passed from a clean clone of commit bcabaf4 with an empty
+HOME, 5 steps in 9 minutes.
 
 ## Targets and results
 
