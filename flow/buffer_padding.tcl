@@ -4,4 +4,4 @@
 # cells keep free sites beside them, so that their current is drawn over a
 # longer stretch of rail.
 set_placement_padding -masters {sg13g2_buf_16 sg13g2_buf_8} -left 2 -right 2
-set_placement_padding -masters {sg13g2_buf_4} -left 1 -right 1
+set_placement_padding -masters {sg13g2_buf_4} -left 4 -right 4

@@ -29,9 +29,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 35.0 -offset 8.0 -spacing 5.5 \
   -extend_to_boundary
 
-# Metal1 to TopMetal1 stacks are cut to four columns so that Metal2 to Metal4
-# keep most of their tracks under the wide stripes.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+# Metal1 to TopMetal1 stacks are cut to eight columns so that Metal2 to Metal4
+# keep most of their tracks under the wide stripes. A rail feeds its cells
+# only through these stacks (20 ohm a cut on Via1 to Via4), so where repeaters
+# crowd the local drop is set by the number of cuts: four columns left the
+# virus hot spots 2.4 mV above the mean drop (runs/ir_virus.rst).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 
 # The Metal5 straps run parallel to the rails, so they sit in a grid of their
 # own: in the rails' grid pdngen takes the space between them for channels
@@ -53,6 +56,13 @@ add_pdn_stripe -grid straps -layer Metal5 -width 2.4 -pitch 30.24 -offset 20.79 
 add_pdn_stripe -grid straps -layer TopMetal1 -width 12.0 -pitch 35.0 -offset 8.0 -spacing 5.5 \
   -extend_to_boundary
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# The ring in the die margin joins every TopMetal1 stripe along the north and
+# south edges, so that the taps feed the channel mouths between the macros
+# directly. Pins on those edges are on Metal2 and Metal4, and on Metal3 at
+# the east and west edges, so the ring blocks none of them.
+add_pdn_ring -grid straps -layers {Metal5 TopMetal1} -widths {3.5 3.5} -spacings {2.0 2.0} \
+  -core_offsets {0.8 0.8}
 
 # macros: Metal5 across the Metal4 supply pins, dense enough that VDD! (38 um
 # tall at the pin edge) is crossed by at least one strap. The straps stay
