@@ -60,9 +60,11 @@ add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 # The ring in the die margin joins every TopMetal1 stripe along the north and
 # south edges, so that the taps feed the channel mouths between the macros
 # directly. Pins on those edges are on Metal2 and Metal4, and on Metal3 at
-# the east and west edges, so the ring blocks none of them.
-add_pdn_ring -grid straps -layers {Metal5 TopMetal1} -widths {3.5 3.5} -spacings {2.0 2.0} \
-  -core_offsets {0.8 0.8}
+# the east and west edges, so the ring blocks none of them. North and south
+# it stands 2.3 um off the core, clear of the macro grids' 2 um halo: nearer,
+# pdngen cut the inner ring at every macro of rows A and D.
+add_pdn_ring -grid straps -layers {Metal5 TopMetal1} -widths {3.4 3.4} -spacings {1.8 1.8} \
+  -core_offsets {0.8 2.3 0.8 2.3}
 
 # macros: Metal5 across the Metal4 supply pins, dense enough that VDD! (38 um
 # tall at the pin edge) is crossed by at least one strap. The straps stay
