@@ -57,3 +57,36 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "via trim: $trimmed rail stacks removed under Metal5 straps"
+
+# Where a stripe overlaps a rail's end by less than the eight columns need
+# (the VSS stripes at the west macros' edge, 4.36 um), pdngen leaves the
+# stack's Metal5 pad without a cut above or below it. Such a pad is on no
+# path to the taps, and the grid's connectivity check fails on it.
+set pads {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5" || [$box getDY] >= $dbu} continue
+      lappend pads [list $box $net_name]
+    }
+  }
+}
+set orphans 0
+foreach entry $pads {
+  lassign $entry pad net_name
+  set touched 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box yMax] < [$pad yMin] || [$box yMin] > [$pad yMax]
+          || [$box xMax] < [$pad xMin] || [$box xMin] > [$pad xMax]} continue
+      set touched 1
+      break
+    }
+    if {$touched} break
+  }
+  if {!$touched} {
+    odb::dbSBox_destroy $pad
+    incr orphans
+  }
+}
+puts "via trim: $orphans Metal5 pads without a cut removed"
