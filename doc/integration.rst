@@ -10,9 +10,8 @@ SRAM model at -55 C) in two modes, ``func`` and ``shift``, and its views
 are also written at the typical corner (1.20 V, 25 C).
 
 Unless a figure names another run, the figures below come from the
-layout of run ``final_r2``. The views of that layout were written from a
-copy of its database in which the 213 clock buffers and 213 clock nets
-whose names held a '/' were renamed with '_' (see *Timing models*).
+signed-off layout, run ``signoff_r4`` of commit 246376b, and were printed
+from its build folder by ``scripts/integration_figures.py``.
 
 Outline and pins
 ----------------
@@ -79,8 +78,11 @@ The checks are the following:
   top's ports, and the supply pins lie on TopMetal1 alone;
 * after the SPEF is read, every net with a load carries parasitics. A
   driver whose net has no other pin has no wire to extract and is listed
-  instead (333 dummy clock loads and the 11 unread inputs
-  ``st_data[127:117]`` in run ``final_r2``);
+  instead (325 dummy clock loads and the 11 unread inputs
+  ``st_data[127:117]`` in run ``signoff_r4``). The clock buffers that
+  the tree adds under kept modules, and their nets, are renamed without
+  '/' (210 each), because a '/' inside a flat name would not match the
+  names in the SPEF;
 * every model is timed against the block at its corner and mode (see
   *Timing models*).
 
@@ -97,7 +99,7 @@ without driving cells and derates, and must agree within 20 ps. The
 model's arcs are computed from the same netlist, parasitics and
 constraints, and its only approximation is the output driver's load
 table, which it interpolates at the chip's load. That residual was
-6 ps at most in run ``final_r2``. 20 ps is three times the residual and
+5 ps at most in run ``signoff_r4``. 20 ps is three times the residual and
 less than half the 50 ps hold uncertainty, so a wrong arc is caught
 before it could use up the margin that the constraints keep for hold.
 
@@ -114,23 +116,23 @@ hand-off SDC (with its driving cells and derates) it reads optimistic
 against the block. The chip must keep the following margins on paths
 that it times against the model, or keep to the port budgets, which the
 block's own sign-off meets with derate. Values are in ns, the worst over
-all ports, and come from ``make views`` in run ``final_r2``.
+all ports, and come from ``make views`` in run ``signoff_r4``.
 
 ======================  =====  =====  ===============  =====================  ===========================
 Corner and mode         Setup  Hold   Clock-to-output  Early clock-to-output  Early, constraints as written
 ======================  =====  =====  ===============  =====================  ===========================
-slow, ``func``          0.288  0.222  0.057            0.056                  0.086
-slow, ``shift``         0.495  0.255  0.039            0.060                  0.090
-typical, ``func``       0.174  0.138  0.030            0.045                  0.061
-typical, ``shift``      0.289  0.159  0.024            0.050                  0.066
-fast, ``func``          0.116  0.088  0.015            0.042                  0.050
-fast, ``shift``         0.172  0.107  0.015            0.047                  0.056
+slow, ``func``          0.286  0.220  0.062            0.057                  0.087
+slow, ``shift``         0.412  0.227  0.038            0.066                  0.097
+typical, ``func``       0.176  0.133  0.033            0.045                  0.062
+typical, ``shift``      0.247  0.138  0.023            0.054                  0.071
+fast, ``func``          0.117  0.085  0.014            0.040                  0.049
+fast, ``shift``         0.152  0.088  0.014            0.047                  0.056
 ======================  =====  =====  ===============  =====================  ===========================
 
 The last column is the early clock-to-output under the constraints the
-model was written with. The largest setup margins are at ``tms`` in
-``func`` and at ``scan_en`` in ``shift``, whose fanout is the whole scan
-enable tree.
+model was written with. The largest setup margins are at ``pix_in_valid``
+(``pix_in_sof`` at the fast corner) in ``func`` and at ``scan_en`` in
+``shift``, whose fanout is the whole scan enable tree.
 
 Pins and budgets
 ----------------
@@ -227,14 +229,14 @@ in the same way.
 Corner   ``pix_clk`` mean (ns)   ``pix_clk`` range (ns)  ``ring_clk`` mean  ``tck`` mean, ``func``
                                                                             and ``shift``
 =======  ======================  ======================  =================  ======================
-slow     2.070                   1.862 to 2.265          1.339              2.802, 2.177
-typical  1.342                   1.198 to 1.467          0.856              1.743, 1.420
-fast     0.929                   0.823 to 1.016          0.580              1.187, 0.991
+slow     2.078                   1.875 to 2.252          1.313              2.207, 2.207
+typical  1.348                   1.213 to 1.454          0.839              1.361, 1.444
+fast     0.934                   0.831 to 1.003          0.566              0.919, 1.008
 =======  ======================  ======================  =================  ======================
 
 The mean is the midpoint of the early and late arrival at each
 flip-flop, averaged over the flip-flops with the macros left out, as the
-sessions of ``make views`` print it in run ``final_r2``. The range is
+sessions of ``make views`` print it in run ``signoff_r4``. The range is
 the earliest and latest arrival at a register without derate, from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
 models. The limit is 3.0 ns
@@ -280,7 +282,7 @@ multiplexers at the ``pix_clk`` and ``ring_clk`` roots select ``tck``,
 the reset synchronizers are bypassed and the scan ports are ungated.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` at the 25 MHz of ``tck``. The chains are stitched in
-placement order, and in run ``final_r2`` each holds 1,015 flip-flops
+placement order, and in run ``signoff_r4`` each holds 1,015 flip-flops
 (8,120 in all, ``make scan-shift``), so a full load takes 1,015 shift
 clocks.
 
@@ -306,21 +308,22 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 ``tdo`` is launched on the rising edge of ``tck``, and the chip's TAP
 chain must retime it to the falling edge at its own pin. A BIST run uses
 ``pix_clk``, which must be running, and halts the pixel path until it
-ends. On the netlist of run ``final_r2`` a run ends after 46.2 us with
+ends. On the netlist of run ``signoff_r4`` a run ends after 46.2 us with
 every fail bit low (``make bist-netlist``).
 
 Power
 -----
 
 The supply pins are TopMetal1 landing pads, five for each rail. Each pad
-is as wide as its 10 um TopMetal1 stripe and 20 um long from the die
-edge. Three lie on the north edge on the stripe of their net nearest to
+is as wide as its 12 um TopMetal1 stripe and 20 um long from the die
+edge, and the two pads of a pair are 5.5 um apart. Three lie on the north edge on the stripe of their net nearest to
 1/4, 1/2 and 3/4 of the edge, and two on the south edge nearest to 1/3
 and 2/3. The centres are the points of ``[power]`` in
 ``signoff/mozarkite_xic.toml`` (``make power-sources``).
 
-The currents are those of the sign-off IR analysis of run ``final_r2``
-at the virus power of 108.4 mW (90.3 mA a rail at 1.2 V). Each is the sum
+The currents are those of the sign-off IR analysis of run ``signoff_r4``
+at the virus power of 164.6 mW (137.2 mA a rail at 1.2 V), taken over the
+virus window of the workload run. Each is the sum
 of the solver's branch currents that leave the pad, and the five sum to
 the rail's current. The drop is linear in the load, so at 1.25 times the
 virus power each current is 1.25 times as large.
@@ -328,28 +331,27 @@ virus power each current is 1.25 times as large.
 ====  ======  ========  ========  ===========  ==============
 Rail  Edge    x (um)    y (um)    Current, mA  At 1.25 x, mA
 ====  ======  ========  ========  ===========  ==============
-VDD   north   700.58    1,857.32  22.0         27.4
-VDD   north   1,400.58  1,857.32  23.0         28.7
-VDD   north   2,100.58  1,857.32  21.5         26.8
-VDD   south   945.58    10.00     12.0         15.0
-VDD   south   1,855.58  10.00     11.9         14.8
-VSS   north   683.08    1,857.32  23.2         28.9
-VSS   north   1,383.08  1,857.32  24.2         30.2
-VSS   north   2,118.08  1,857.32  22.5         28.1
-VSS   south   928.08    10.00     10.3         12.8
-VSS   south   1,873.08  10.00     10.2         12.8
+VDD   north   700.58    1,857.32  31.6         39.5
+VDD   north   1,400.58  1,857.32  32.5         40.6
+VDD   north   2,100.58  1,857.32  30.0         37.5
+VDD   south   945.58    10.00     21.9         27.3
+VDD   south   1,855.58  10.00     21.1         26.4
+VSS   north   683.08    1,857.32  34.2         42.8
+VSS   north   1,383.08  1,857.32  35.1         43.9
+VSS   north   2,118.08  1,857.32  32.3         40.4
+VSS   south   928.08    10.00     17.9         22.4
+VSS   south   1,873.08  10.00     17.5         21.9
 ====  ======  ========  ========  ===========  ==============
 
-The north pads carry about three quarters of each rail, because three
-of the five pads are there and band N, with the lag multipliers, holds
-about 60% of the cell area at synthesis.
+The north pads carry 69% of VDD and 74% of VSS, because three of the
+five pads are there and band N holds the lag multipliers.
 
 The static IR limit is 2% at 1.25 times the virus power, which the block
 checks as 1.6% at the virus power, fed only at its pads. Because the
 drops of the levels add, the chip must count the block's drop in its
-own budget. The block's drop in run ``final_r2`` was 0.59% (VDD) and
-0.61% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
-chip budget leaves 1.39% for the chip's straps and taps down to the pads.
+own budget. The block's drop in run ``signoff_r4`` was 0.90% (VDD) and
+0.97% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
+chip budget leaves 1.03% for the chip's straps and taps down to the pads.
 
 TopMetal2 belongs to the chip, and the block has no TopMetal2 shape
 (``scripts/check_floorplan.py`` fails on one). The chip's straps over the
@@ -357,7 +359,7 @@ block must keep the kit's rule TM2.bR, in straps and rings alike: two
 TopMetal2 lines must be 5 um apart where one of them is wider than 5 um
 and they run side by side for more than 50 um. Two straps that come down
 side by side onto a VDD and VSS pad pair, each no wider than its pad,
-keep the 7.5 um between the pads. The block cannot measure the rule, so
+keep the 5.5 um between the pads. The block cannot measure the rule, so
 the chip's own check must cover its straps over the block.
 
 Estimates
@@ -369,8 +371,8 @@ following figures rest on those models and are estimates:
 
 * the pad currents and the IR drop, because the power is computed at
   the typical corner alone, with the macro's typical power model and
-  the typical parasitics. The virus power also averages the whole
-  workload run, configuration and drain included, so it may read low;
+  the typical parasitics. The activity of the virus window has no cell
+  delays, so glitch power is left out;
 * fast-corner timing of paths that start or end at a macro, because the
   macro's fast model is at -55 C, not -40 C. No port path reaches a
   macro, since every port ends at a flip-flop, so the timing models'

@@ -140,3 +140,91 @@ add straps over the channel mouths. The limit (2% at 1.25 times) is met
 with margin in both states. The Metal5 tracks of the north bus still
 route: global routing had no overflow with Metal5 at 14.7% use, and
 detailed routing ended with no violation.
+
+Second attempt (run ``ir_regrid_r3``)
+-------------------------------------
+
+The first attempt showed that the drop at the hot spots is local to the
+crowded cells, so their current path to the TopMetal1 stripes was traced.
+A rail feeds its cells only through the Metal1 to TopMetal1 stacks under
+the stripes of its net, one every 35 um, and ``add_pdn_connect
+-max_columns 4`` cut each stack to four cuts a level. At 20 ohm a cut on
+Via1 to Via4 and 4 ohm on TopVia1, a stack is about 21 ohm, so a rail
+that carries 50 uA to one stack drops 1 mV in it. The Metal5 straps run
+parallel to the rails and do not help there. At the north channel mouth
+the drop also rose by 1.2 mV within the last 20 um below the edge
+(worst of each 20 um band of the channel, maps of run ``signoff_r3``),
+because the stripes in a channel are joined to the pads' stripes
+only below the macro row.
+
+Three changes, each tried by rebuilding only the grid of the routed
+``route_third`` database with ``scripts/ir_regrid.tcl`` (``PDN`` set to
+``flow/pdn.tcl`` or to a copy with one change) and drawing the maps from
+the same ``signoff_r3`` activity and parasitics with
+``scripts/ir_maps.tcl``:
+
+* stacks of eight columns instead of four;
+* a ring of 3.4 um Metal5 (north and south) and TopMetal1 (east and
+  west) in the die margin, which joins every stripe along the north and
+  south edges. It must stand 2.3 um off the core, clear of the macro
+  grids' halo, or pdngen cuts the inner ring (VSS) at every macro of
+  rows A and D, as a first try showed;
+* eight-column stacks where a stripe overlaps a rail's end by only
+  4.36 um (the VSS stripe at the west macros' edge) left 86 Metal5 pads
+  without a cut, and the grid's connectivity check failed on them
+  (PSM-0069). ``flow/via_trim.tcl`` now removes such pads.
+
+Drops at 1.0 times the virus power (164.6 mW), over every instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD mean, worst (mV)
+     - VSS mean, worst (mV)
+     - Worst above mean
+   * - as routed in ``route_third``
+     - 6.29, 8.67
+     - 6.63, 9.20
+     - 2.38, 2.58
+   * - ring only (VSS ring cut at the macros)
+     - 5.37, 7.65
+     - 6.51, 9.10
+     - 2.29, 2.59
+   * - eight columns only
+     - 6.12, 7.59
+     - not drawn
+     - 1.47
+   * - eight columns and a whole ring
+     - 5.47, 6.91
+     - 4.95, 6.39
+     - 1.44, 1.44
+
+With both changes the worst point of each rail is the repeater cluster at
+(930, 1155), 6.91 and 6.39 mV. The tile west of it, with the mean power
+density, reads 6.74 mV on VDD, so the cluster now adds under 0.2 mV to
+the drop of the band around it, against 0.66 mV before. The north mouth
+dropped from 9.20 to 6.32 mV on VSS. The maps of this grid on the
+``route_third`` layout are ``doc/images/ir_grid2_VDD.png`` and
+``doc/images/ir_grid2_VSS.png``.
+
+The new grid then went into a full run from a clean clone (run
+``signoff_r5``, beside ``signoff_r4``). Four free sites each side of
+every ``sg13g2_buf_4`` were added to it, but they moved few of the
+cluster's repeaters: 52 of 54 stayed in the same 120 x 90 um box after
+the clock tree. Global routing had Metal2 and Metal4 resources 16% and
+13% lower than with four columns, and no overflow (Metal2 at 37.7% use).
+Detailed routing ended with no violation. The run was stopped in
+``make eco``: after the chain trim, two antenna violations on
+``sram_read_data`` nets (Metal2 into gates driven by a macro output,
+ratio up to 369 against 200) stayed through the three rounds of diode
+repair that ``flow/eco_route.tcl`` allows, at 13 minutes a round, and
+each later step of the stage would have repeated them. The macro's
+abstract gives its outputs no diffusion area, so the router's checker
+sees no driver on those nets. That is the next fault to fix before the
+grid can be signed off.
+
+The layout that was signed off (run ``signoff_r4``) therefore still has
+the grid of the first attempt. Its maps are ``doc/images/ir_VDD.png``
+and ``doc/images/ir_VSS.png``, and the hot spots stay in
+``signoff/pending``.

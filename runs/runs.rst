@@ -205,3 +205,38 @@ both over the core.
      - 
      - 
      - 
+   * - ``ir_regrid_r3``
+     - ``route_third`` after ``make eco``, grid of ``flow/pdn.tcl`` at
+       fa51a9a rebuilt on a copy (``scripts/ir_regrid.tcl``)
+     - IR maps only (``scripts/ir_maps.tcl``, ``signoff_r3`` activity)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst drop 6.91 mV VDD, 6.39 mV VSS at 1.0 x (8.67, 9.20 before)
+     - 
+   * - ``signoff_r4``
+     - ``make signoff NUM_CORES=8 RECORD=1`` from a clean clone of
+       246376b
+     - full sign-off, SIGNOFF PASS, every own check passed
+     - +0.220 ns func slow (extracted), met at every corner
+     - 0 (setup)
+     - +0.170 ns slow, +0.059 ns fast, in both modes
+     - 0 (global route)
+     - 0 markers outside the macros, no short
+     - 1.04 mm2 (59,272 placed cells)
+     - 55.4%
+   * - ``signoff_r5``
+     - ``make signoff NUM_CORES=7`` from a clean clone with the flow files
+       of fa51a9a (grid of the second IR attempt), beside ``signoff_r4``
+     - stopped in ``make eco`` after the chain trim: two antenna
+       violations on ``sram_read_data`` nets stayed through three diode
+       rounds
+     - 
+     - 
+     - 
+     - 0 (global route, Metal2 at 37.7%)
+     - 0 (router, before the eco stage)
+     - 
+     - 
