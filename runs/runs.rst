@@ -240,3 +240,13 @@ both over the core.
      - 0 (router, before the eco stage)
      - 
      - 
+   * - ``release_1_0``
+     - layout of ``signoff_r4``, checkout at e036529
+     - ``signoff run --release``, SIGNOFF PASS, 30 passed
+     - +0.220 ns func slow (extracted)
+     - 0 (setup)
+     - +0.059 ns fast
+     - 
+     - 0 markers outside the macros
+     - 1.04 mm2 (59,272 placed cells)
+     - 55.4%
