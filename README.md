@@ -42,17 +42,17 @@ at the slow corner is +0.220 ns (+0.15 ns asked for), and hold is
 
 One item stays open in `signoff/pending`: the virus IR hot spots of that
 layout's grid. The drop meets its limit with margin (own maps 0.90% on
-VDD and 0.97% on VSS at 1.25 times the virus power, limit 2%), but the north port buffers at
-the west channel's mouth and the state read repeaters above row B stand
-2.4 to 2.6 mV above the mean drop. A second grid (Metal1 to TopMetal1
+VDD and 0.97% on VSS at 1.25 times the virus power, limit 2%), but the
+north port buffers at the west channel's mouth and the state read
+repeaters above row B stand 2.4 to 2.6 mV above the mean drop. A second grid (Metal1 to TopMetal1
 stacks of eight via columns, a Metal5 and TopMetal1 ring in the die
 margin) cut the worst drop of the previous layout, `route_third`, from
 8.67 to 6.91 mV (VDD) and from 9.20 to 6.39 mV (VSS), and the excess over
 the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
 `runs/ir_virus.rst`). That grid is in the flow since commits d1f8f56,
-66e4cdc and fa51a9a, but its full run (`signoff_r5`) was stopped in `make eco`: two antenna
-violations on nets driven by a macro output stayed through the eco
-stage's three diode rounds. **The head of the flow has therefore not been
+66e4cdc and fa51a9a, but its full run (`signoff_r5`) was stopped in
+`make eco`: two antenna violations on nets driven by a macro output
+stayed through the eco stage's three diode rounds. **The head of the flow has therefore not been
 through a full run**; the signed-off layout is that of 246376b.
 
 CI (`.ci/run`) passed from a clean clone of commit 51e6ea7 with an empty
@@ -99,10 +99,10 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's antenna repair cannot clear violations on nets that a
-  macro output drives, because the macro's abstract gives its outputs no
-  diffusion area (seen in run `signoff_r5`); the layout of `signoff_r4`
-  had none left after the stage;
+* the eco stage's antenna repair did not clear two violations on nets
+  that a macro output drives in run `signoff_r5` (three diode rounds,
+  cause not yet traced); the layout of `signoff_r4` had none left after
+  the stage;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
