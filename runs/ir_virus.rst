@@ -216,15 +216,16 @@ the clock tree. Global routing had Metal2 and Metal4 resources 16% and
 13% lower than with four columns, and no overflow (Metal2 at 37.7% use).
 Detailed routing ended with no violation. The run was stopped in
 ``make eco``: after the chain trim, two antenna violations on
-``sram_read_data`` nets (a Metal2 piece into a gate that a macro output
-drives, ratio up to 369 against 200) stayed through the three rounds of
-diode repair that ``flow/eco_route.tcl`` allows, at 13 minutes a round,
-and each later step of the stage would have repeated them. The macro's
-output pins do carry a diffusion area (0.988 um2 on Metal2), so the
-violating piece is likely one that reaches its driver only through a
-higher metal, and the diode each round added did not land on it. The
-cause was not traced further in this run, and it is the next fault to
-fix before the grid can be signed off.
+``sram_read_data`` nets stayed through the three rounds of diode repair
+that ``flow/eco_route.tcl`` allows, at 13 minutes a round, and each later
+step of the stage would have repeated them. These nets run from the
+capture flip-flops of ``u_line_0`` to ``u_mbist`` and
+``u_defect_interp``; the violation is a Metal2 piece into a gate (ratio up
+to 369 against 200), and each net already carried five
+``sg13g2_antennanp`` from the route stage's rounds. The diode that each
+round added did not land on the violating piece. The cause was not traced
+further in this run, and it is the next fault to fix before the grid can
+be signed off.
 
 The layout that was signed off (run ``signoff_r4``) therefore still has
 the grid of the first attempt. Its maps are ``doc/images/ir_VDD.png``

@@ -51,8 +51,8 @@ margin) cut the worst drop of the previous layout, `route_third`, from
 the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
 `runs/ir_virus.rst`). That grid is in the flow since commits d1f8f56,
 66e4cdc and fa51a9a, but its full run (`signoff_r5`) was stopped in
-`make eco`: two antenna violations on nets driven by a macro output
-stayed through the eco stage's three diode rounds. **The head of the flow has therefore not been
+`make eco`: two antenna violations on long nets of the line store's
+read data stayed through the eco stage's three diode rounds. **The head of the flow has therefore not been
 through a full run**; the signed-off layout is that of 246376b.
 
 CI (`.ci/run`) passed from a clean clone of commit 51e6ea7 with an empty
@@ -99,10 +99,10 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's antenna repair did not clear two violations on nets
-  that a macro output drives in run `signoff_r5` (three diode rounds,
-  cause not yet traced); the layout of `signoff_r4` had none left after
-  the stage;
+* the eco stage's antenna repair did not clear two violations on long
+  nets from the line store's capture flip-flops in run `signoff_r5`
+  (three diode rounds, cause not yet traced); the layout of `signoff_r4`
+  had none left after the stage;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
