@@ -50,12 +50,161 @@ proc eco_close {work} {
 
   set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
+  antenna_rounds $work $route_args
 
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# Antenna rounds on the detailed routes. The first round is the router's own
+# repair, which puts diodes next to the gate. Where the sites there are taken
+# by decap, its diodes land some microns off and the router joins them
+# through Metal3, so that a long Metal2 piece into the gate stays unguarded:
+# the sram_read_data nets of run signoff_r5 kept their violation with five
+# diodes each. The later rounds put a diode under the longest Metal2 wire of
+# each net that still breaks the ratio on Metal2, joined to it by a drawn via
+# (wire_diodes), and fall back on the router's repair for other layers. A
+# later round that leaves as many violations as before ends the rounds; the
+# count left is printed, and sign-off's antenna check judges it.
+proc antenna_rounds {work route_args} {
+  set count [check_antennas -report_file $work/antenna_0.rpt]
+  for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+    set report $work/antenna_[expr {$round - 1}].rpt
+    if {$round == 1 || [wire_diodes $report] == 0} {
+      repair_antennas
+    }
+    detailed_route {*}$route_args
+    set last $count
+    set count [check_antennas -report_file $work/antenna_$round.rpt]
+    puts "eco: antenna round $round, violations $last to $count"
+    if {$round > 1 && $count >= $last} break
+  }
+  puts "eco: antenna violations after the rounds: $count"
+}
+
+# the violating nets and layers of a check_antennas report
+proc antenna_violations {report} {
+  set found {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} continue
+    if {[string match *VIOLATED* $line] && [info exists net]} {
+      if {[lsearch -exact $found [list $net $layer]] < 0} { lappend found [list $net $layer] }
+    }
+  }
+  close $stream
+  return $found
+}
+
+# straight wire segments of a net on one layer, longest first:
+# {length x0 y0 x1 y1 junction0}, junction0 being the wire's point id of (x0, y0)
+proc wire_segments {net layer_name} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [list {*}[lrange [$decoder getPoint] 0 1] [$decoder getJunctionId]]
+      if {$last ne "" && $layer eq $layer_name} {
+        lassign $last x0 y0 junction0
+        lassign $point x1 y1
+        lappend segments [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $x0 $y0 $x1 $y1 $junction0]
+      }
+      set last $point
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $segments]
+}
+
+# One diode under the longest upright Metal2 wire of each net whose Metal2
+# breaks the ratio, with a Via1 drawn from the wire down to the diode's pin,
+# so that the diode joins the very piece that charges the gate. Its pin A
+# (Metal1, 0.38 to 0.98 um from the cell's left edge, 2.08 to 2.68 um up)
+# takes the via 0.48 um in, where the Metal2 tracks cross the sites; spacer
+# cells in the way (decap and fill) are taken out. Returns the number placed.
+proc wire_diodes {report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set via [$tech findVia Via1_YY]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed 0
+  foreach violation [antenna_violations $report] {
+    lassign $violation name layer
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { puts "eco: no net $name in the antenna report"; continue }
+    if {$layer ne "Metal2"} { puts "eco: no wire diode for $name on $layer"; continue }
+    set done 0
+    foreach segment [wire_segments $net Metal2] {
+      lassign $segment length x0 y0 x1 y1 junction
+      if {$length < 10 * $dbu} break
+      if {$x0 != $x1} continue
+      foreach fraction {0.5 0.3 0.7 0.1 0.9 0.2 0.8 0.4 0.6} {
+        set spot [diode_spot $block $diode $x0 [expr {round($y0 + ($y1 - $y0) * $fraction)}] $dbu]
+        if {$spot eq ""} continue
+        lassign $spot lx ly orient via_y spacers
+        if {($via_y - $y0) * ($via_y - $y1) > 0} continue
+        foreach spacer $spacers { odb::dbInst_destroy $spacer }
+        set number 0
+        while {[$block findInst ANTENNA_WIRE_$number] ne "NULL"} { incr number }
+        set inst [odb::dbInst_create $block $diode ANTENNA_WIRE_$number]
+        $inst setOrient $orient
+        $inst setLocation $lx $ly
+        $inst setPlacementStatus FIRM
+        [$inst findITerm A] connect $net
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $junction
+        $encoder addPoint $x0 $via_y
+        $encoder addTechVia $via
+        $encoder end
+        puts "eco: wire diode [$inst getName] on $name at [expr {$x0 / double($dbu)}] [expr {$via_y / double($dbu)}]"
+        incr placed
+        set done 1
+        break
+      }
+      if {$done} break
+    }
+    if {!$done} { puts "eco: no site for a wire diode on $name" }
+  }
+  global_connect
+  return $placed
+}
+
+# a legal place for the diode with its pin's via at x and in the row of y,
+# with the via's height and the spacer cells it displaces, or "" where no
+# row is or another cell is in the way
+proc diode_spot {block diode x y dbu} {
+  set width [$diode getWidth]
+  set height [$diode getHeight]
+  set pin_x [expr {round(0.48 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set site [[$row getSite] getWidth]
+    set lx [expr {$x - $pin_x}]
+    if {($lx - [$box xMin]) % $site != 0 || $lx < [$box xMin] || $lx + $width > [$box xMax]} { return "" }
+    set ly [$box yMin]
+    set orient [$row getOrient]
+    set via_y [expr {$ly + round(($orient eq "MX" ? 1.40 : 2.38) * $dbu)}]
+    set spacers {}
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] <= $lx || [$bbox xMin] >= $lx + $width || [$bbox yMax] <= $ly || [$bbox yMin] >= $ly + $height} continue
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} { return "" }
+      lappend spacers $inst
+    }
+    return [list $lx $ly $orient $via_y $spacers]
+  }
+  return ""
 }
