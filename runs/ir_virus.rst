@@ -223,9 +223,55 @@ capture flip-flops of ``u_line_0`` to ``u_mbist`` and
 ``u_defect_interp``; the violation is a Metal2 piece into a gate (ratio up
 to 369 against 200), and each net already carried five
 ``sg13g2_antennanp`` from the route stage's rounds. The diode that each
-round added did not land on the violating piece. The cause was not traced
-further in this run, and it is the next fault to fix before the grid can
-be signed off.
+round added did not land on the violating piece.
+
+Cause and fix of the antenna rounds (run ``antenna_trial_r5``)
+---------------------------------------------------------------
+
+``check_antennas`` on the routed base of ``signoff_r5``
+(``eco_base.odb``) gave 3 violations, all on Metal2 into one gate each:
+``u_defect_interp/_8513_/B`` on ``sram_read_data[387]`` (ratio 328.7),
+and gates of ``sram_read_data[388]`` (369.2) and ``[396]`` (266.2),
+against 200. The route of ``sram_read_data[387]`` (DEF written from that
+database) runs from the capture flip-flop at y = 726 um down to the gate
+at y = 304 um on one Metal2 track for 390 um, and reaches Metal3 only at
+its two ends. The five ``sg13g2_antennanp`` of the net stand 7 to 14 um
+east of the gate, where the router joined them through Metal3: they guard
+the Metal3 tree, not the Metal2 piece. ``repair_antennas`` puts its
+diode next to the gate, but the decap placed before detailed routing
+fills the sites there (DPL-0037 in each round), so the diode lands a few
+microns off and is joined the same way in every round.
+
+``flow/eco_route.tcl`` now keeps the router's own round first and then,
+for each net still over the ratio on Metal2, places a diode in the row
+under the middle of its longest upright Metal2 wire (spacer cells there
+are taken out) and draws a Via1 from the wire down to the diode's pin, so
+the diode joins the very piece that charges the gate. A later round that
+leaves as many violations as before ends the rounds, and the count left
+is printed. On a copy of ``signoff_r5``'s routed base, with the decap
+placed as in the stage and 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - antenna violations
+     - routing violations
+   * - routed base of ``signoff_r5``
+     - 3
+     - 0
+   * - a diode under the wire without a drawn via, then
+       ``detailed_route`` (15 min 14 s): the router left the diodes
+       unconnected, since the nets' guides did not reach them
+     - 3
+     - 0
+   * - a diode under the wire with a drawn Via1, then ``detailed_route``
+       (14 min 42 s)
+     - 0
+     - 0
+
+The router kept the drawn vias. The trial ran outside ``make``; the full
+runs after it are ``signoff_r6`` and ``signoff_r7``.
 
 The layout that was signed off (run ``signoff_r4``) therefore still has
 the grid of the first attempt. Its maps are ``doc/images/ir_VDD.png``
