@@ -100,9 +100,12 @@ placed cells.
 Open besides the IR hot spots:
 
 * the eco stage's antenna repair did not clear two violations on long
-  nets from the line store's capture flip-flops in run `signoff_r5`
-  (three diode rounds, cause not yet traced); the layout of `signoff_r4`
-  had none left after the stage;
+  nets from the line store's capture flip-flops in run `signoff_r5`: a
+  390 um Metal2 piece into one gate, whose diodes the router joined
+  through Metal3 (`runs/ir_virus.rst`). Since commit 57f5f4e the stage
+  puts a diode under such a wire with a drawn via; on a copy of that
+  run's routed base this left no antenna or routing violation (run
+  `antenna_trial_r5`), but no full run has yet gone through it;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
