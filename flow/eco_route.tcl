@@ -57,28 +57,23 @@ proc eco_close {work} {
   check_placement
 }
 
-# Antenna rounds on the detailed routes. The first round is the router's own
-# repair, which puts diodes next to the gate. Where the sites there are taken
-# by decap, its diodes land some microns off and the router joins them
-# through Metal3, so that a long Metal2 piece into the gate stays unguarded:
-# the sram_read_data nets of run signoff_r5 kept their violation with five
-# diodes each. The later rounds put a diode under the longest Metal2 wire of
-# each net that still breaks the ratio on Metal2, joined to it by a drawn via
-# (wire_diodes), and fall back on the router's repair for other layers. A
-# later round that leaves as many violations as before ends the rounds; the
-# count left is printed, and sign-off's antenna check judges it.
+# Antenna rounds on the detailed routes, by the router's own repair, which
+# puts diodes next to the gate. A round that leaves as many violations as
+# before ends the rounds. Where decap fills the sites by the gate, the
+# diodes land some microns off and the router joins them through Metal3, so
+# that a long Metal2 piece into the gate stays unguarded: the sram_read_data
+# nets of run signoff_r5 kept their violation with five diodes each. Those
+# get a diode under the wire in a session of their own, at the stage's end
+# (flow/antenna_wire.tcl).
 proc antenna_rounds {work route_args} {
   set count [check_antennas -report_file $work/antenna_0.rpt]
   for {set round 1} {$round <= 3 && $count > 0} {incr round} {
-    set report $work/antenna_[expr {$round - 1}].rpt
-    if {$round == 1 || [wire_diodes $report] == 0} {
-      repair_antennas
-    }
+    repair_antennas
     detailed_route {*}$route_args
     set last $count
     set count [check_antennas -report_file $work/antenna_$round.rpt]
     puts "eco: antenna round $round, violations $last to $count"
-    if {$round > 1 && $count >= $last} break
+    if {$count >= $last} break
   }
   puts "eco: antenna violations after the rounds: $count"
 }
@@ -128,7 +123,10 @@ proc wire_segments {net layer_name} {
 
 # One diode under the longest upright Metal2 wire of each net whose Metal2
 # breaks the ratio, with a Via1 drawn from the wire down to the diode's pin,
-# so that the diode joins the very piece that charges the gate. Its pin A
+# so that the diode joins the very piece that charges the gate. Only before
+# the session's first detailed_route: the router keeps its own copy of the
+# wires once it has run, and writes it back over a drawn via (run
+# signoff_r6, whose diodes were left unjoined so). Its pin A
 # (Metal1, 0.38 to 0.98 um from the cell's left edge, 2.08 to 2.68 um up)
 # takes the via 0.48 um in, where the Metal2 tracks cross the sites; spacer
 # cells in the way (decap and fill) are taken out. Returns the number placed.
