@@ -2,8 +2,7 @@ Continuous integration from a clean clone
 =========================================
 
 ``.ci/run`` was run from a fresh clone with the flow files copied in, an
-empty ``HOME`` and a plain ``build/`` folder, with the lead's locked files
-beside the clone as in the project's layout. Every step ran and passed in
+empty ``HOME`` and a plain ``build/`` folder. Every step ran and passed in
 7 min 21 s, with ``NUM_CORES`` = 4:
 
 .. list-table::
