@@ -1,17 +1,20 @@
-# Last step of the eco stage: a diode under the wire of each net that still
-# breaks the antenna ratio on Metal2 after the steps' own rounds, in a
-# session of its own, since the router writes its copy of the wires back
-# over a via drawn after it has run once in a session. The database is
-# copied unchanged where no violation is left.
+# Last step of the eco stage: antenna repair on the routed block, in a session
+# of its own. Each net that breaks the ratio on Metal2 first gets a diode
+# under its longest Metal2 wire, joined by a drawn via (wire_diodes in
+# flow/eco_route.tcl); this must come before the session's first
+# detailed_route, since the router writes its own copy of the wires back
+# over a via drawn after it has run once (run signoff_r6). The router's own
+# repair rounds then take what is left. The database is copied unchanged
+# where no violation is found.
 
 set work $::env(ECO_WORK)
 file mkdir $work
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 
-set count [check_antennas -report_file $work/antenna_0.rpt]
+set count [check_antennas -report_file $work/antenna_wire.rpt]
 if {$count == 0} {
-  puts "antenna wire: no violation"
+  puts "antenna: no violation"
   file copy -force $::env(ODB) $::env(OUT)
   exit
 }
@@ -21,11 +24,12 @@ detailed_placement
 check_placement
 source $::env(PROJECT_ROOT)/flow/decap.tcl
 global_route -end_incremental
-set placed [wire_diodes $work/antenna_0.rpt]
+set placed [wire_diodes $work/antenna_wire.rpt]
 check_placement
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
-set left [check_antennas -report_file $work/antenna_1.rpt]
-puts "antenna wire: $placed diodes under wires, violations $count to $left"
+set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+puts "antenna: $placed diodes under wires, $count violations before"
+antenna_rounds $work $route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

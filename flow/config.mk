@@ -69,6 +69,11 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
+# Two rounds of the router's antenna repair after detailed routing instead
+# of five: in runs signoff_r5 and signoff_r6 the rounds after the second
+# left the same three violations, at 12 minutes a round. The eco stage's
+# last step takes what is left (flow/antenna_wire.tcl).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # decap cells break M1.b once placed after detailed routing: plain fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

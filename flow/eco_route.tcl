@@ -48,9 +48,10 @@ proc eco_close {work} {
   }
   puts "eco: $changed nets changed"
 
-  set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  antenna_rounds $work $route_args
+  # Antenna repair waits for the stage's last step (flow/antenna_wire.tcl):
+  # each round costs a pass of the router, and a later step's routing can
+  # undo it.
+  detailed_route -output_drc $work/route_drc.rpt -verbose 1
 
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -63,8 +64,7 @@ proc eco_close {work} {
 # diodes land some microns off and the router joins them through Metal3, so
 # that a long Metal2 piece into the gate stays unguarded: the sram_read_data
 # nets of run signoff_r5 kept their violation with five diodes each. Those
-# get a diode under the wire in a session of their own, at the stage's end
-# (flow/antenna_wire.tcl).
+# get a diode under the wire first (wire_diodes, flow/antenna_wire.tcl).
 proc antenna_rounds {work route_args} {
   set count [check_antennas -report_file $work/antenna_0.rpt]
   for {set round 1} {$round <= 3 && $count > 0} {incr round} {
