@@ -250,3 +250,50 @@ both over the core.
      - 0 markers outside the macros
      - 1.04 mm2 (59,272 placed cells)
      - 55.4%
+   * - ``antenna_trial_r5``
+     - routed base of ``signoff_r5``, wire diode of 57f5f4e in one
+       session, 7 threads
+     - one ``detailed_route``: 3 antenna violations to 0
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - ``signoff_r6``
+     - ``make signoff NUM_CORES=8`` from a clean clone of a436d13, moved
+       to 57f5f4e during routing and to e91079d in ``make eco``
+       (``runs/signoff_r6.rst``)
+     - ``make eco`` ended with no antenna violation, after a first pass
+       whose wire diodes, drawn after a routing pass of the same session,
+       were lost; sign-off not ended at this row's commit
+     - +0.218 ns (the stage's own extraction)
+     - 
+     - +0.062 ns fast (the stage's own extraction)
+     - 0 (global route)
+     - 0 (router)
+     - 
+     - 
+   * - ``signoff_r7``
+     - ``make signoff NUM_CORES=7`` from a clean clone of 57f5f4e
+     - stopped in detailed routing, once the fault of 57f5f4e was seen
+       in ``signoff_r6``
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
+   * - ``antenna_trial_r6``
+     - ``signoff_r6`` after its first shift step, ``flow/antenna_wire.tcl``
+       of e91079d, 7 threads
+     - one ``detailed_route``: 1 antenna violation to 0
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 

@@ -50,10 +50,22 @@ margin) cut the worst drop of the previous layout, `route_third`, from
 8.67 to 6.91 mV (VDD) and from 9.20 to 6.39 mV (VSS), and the excess over
 the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
 `runs/ir_virus.rst`). That grid is in the flow since commits d1f8f56,
-66e4cdc and fa51a9a, but its full run (`signoff_r5`) was stopped in
-`make eco`: two antenna violations on long nets of the line store's
-read data stayed through the eco stage's three diode rounds. **The head of the flow has therefore not been
-through a full run**; the signed-off layout is that of 246376b.
+66e4cdc and fa51a9a. **The head of the flow has not been through a full
+run**; the signed-off layout is that of 246376b.
+
+The full runs of the second grid stopped in `make eco` on antenna
+violations of long Metal2 nets (`signoff_r5`, `signoff_r6`). Their cause
+is found: a 390 um Metal2 piece into one gate, whose diodes the router
+joined through Metal3 because decap fills the sites by the gate. The eco
+stage now ends with a step of its own (`flow/antenna_wire.tcl`) that puts
+a diode under such a wire with a drawn via before any routing pass of its
+session, and then runs the router's rounds; on copies of routed databases
+of `signoff_r5` and `signoff_r6` it left no antenna and no routing
+violation (runs `antenna_trial_r5` and `antenna_trial_r6`,
+`runs/signoff_r6.rst`). Run `signoff_r6` is not a clean run of one
+commit: its clone moved twice before `make eco`, whose inputs alone
+changed. Its eco stage ended with no antenna violation (the router's own
+round cleared the last), and its sign-off had not ended at this commit.
 
 CI (`.ci/run`) passed from a clean clone of commit 51e6ea7 with an empty
 HOME: 5 steps in 10 minutes. The commits after it change records
@@ -99,13 +111,8 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's antenna repair did not clear two violations on long
-  nets from the line store's capture flip-flops in run `signoff_r5`: a
-  390 um Metal2 piece into one gate, whose diodes the router joined
-  through Metal3 (`runs/ir_virus.rst`). Since commit 57f5f4e the stage
-  puts a diode under such a wire with a drawn via; on a copy of that
-  run's routed base this left no antenna or routing violation (run
-  `antenna_trial_r5`), but no full run has yet gone through it;
+* the eco stage's new antenna step has been run on copies of routed
+  databases only, not in a full run;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
