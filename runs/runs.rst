@@ -297,3 +297,15 @@ both over the core.
      - 0 (router)
      - 
      - 
+   * - ``antenna_step_r6``
+     - ``signoff_r6`` after its first shift step, ``flow/antenna_wire.tcl``
+       of 74276f0, 7 threads
+     - wire diode and one ``detailed_route``: 1 antenna violation to 0,
+       no router round needed
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 

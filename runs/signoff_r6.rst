@@ -105,7 +105,17 @@ diode under the wire at (234.24, 490.0), one ``detailed_route`` (routing
 violations 91 after the first pass, from decap placed anew, and 0 at the
 end), and 0 antenna violations after. The session then stopped on a
 variable of the script, which had been edited while it ran; the database
-was not written.
+was not written. The head's step (``flow/antenna_wire.tcl`` of 74276f0,
+wire diodes first and then the router's rounds) was run on the same
+database from a clone of its own (run ``antenna_step_r6``, 7 threads)::
+
+   eco: wire diode ANTENNA_WIRE_0 on sram_read_data\[387\] at 234.24 490.0
+   antenna: 1 diodes under wires, 1 violations before
+   [INFO ANT-0002] Found 0 net violations.
+   eco: antenna violations after the rounds: 0
+
+with 0 routing violations at the end of its ``detailed_route``, and it
+wrote its database.
 
 Stage times
 -----------

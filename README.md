@@ -61,8 +61,8 @@ stage now ends with a step of its own (`flow/antenna_wire.tcl`) that puts
 a diode under such a wire with a drawn via before any routing pass of its
 session, and then runs the router's rounds; on copies of routed databases
 of `signoff_r5` and `signoff_r6` it left no antenna and no routing
-violation (runs `antenna_trial_r5` and `antenna_trial_r6`,
-`runs/signoff_r6.rst`). Run `signoff_r6` is not a clean run of one
+violation (runs `antenna_trial_r5`, `antenna_trial_r6` and
+`antenna_step_r6`, `runs/signoff_r6.rst`). Run `signoff_r6` is not a clean run of one
 commit: its clone moved twice before `make eco`, whose inputs alone
 changed. Its eco stage ended with no antenna violation (the router's own
 round cleared the last), and its sign-off had not ended at this commit.
