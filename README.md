@@ -67,9 +67,9 @@ commit: its clone moved twice before `make eco`, whose inputs alone
 changed. Its eco stage ended with no antenna violation (the router's own
 round cleared the last), and its sign-off had not ended at this commit.
 
-CI (`.ci/run`) passed from a clean clone of commit 51e6ea7 with an empty
-HOME: 5 steps in 10 minutes. The commits after it change records
-and documents only.
+CI (`.ci/run`) passed from a clean clone of commit 0dbff2d with an empty
+HOME: 5 steps in 11 minutes, beside the sign-off of run `signoff_r6`.
+The commits after it change records and documents only.
 
 ## Targets and results
 
