@@ -4,8 +4,8 @@ Run signoff_r6: the second grid through the route stage, and the eco stage's ant
 Run ``signoff_r6`` is ``make signoff NUM_CORES=8 RECORD=1`` in a fresh
 clone of commit a436d13, with ``build/`` linked by hand to an empty cache
 folder. It carries the grid of the second IR attempt (``runs/ir_virus.rst``).
-This record keeps what it decided; its sign-off is added below once it
-ends.
+It ran to the end, sign-off and own checks included, but it is not a
+clean run of one commit (below), and sign-off failed on one pin.
 
 How the checkout moved
 ----------------------
@@ -139,3 +139,59 @@ Stage times
      - about 30 min
    * - ``make eco``, whole stage
      - 126 min
+
+Sign-off
+--------
+
+``signoff run`` (from ``make signoff``, checkout at e91079d)::
+
+   FAIL  electrical   17 of 19 items passed, 218 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lag_removal/pixel_2[5]$_DFF_P_/Q 300.1 fF (at most 300)
+         fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_lag_removal/pixel_2[5]$_DFF_P_/Q 300.1 fF (at most 300)
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  ir           2 of 2 items passed, 919 s
+   PASS  lvs          10 of 10 items passed, 996 s
+   PASS  routing      6 of 6 items passed, 1485 s
+   PASS  drc          3 of 3 items passed, 2846 s
+   SIGNOFF FAIL mozarkite_xic (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed. The one miss is a settings flip-flop of the lag
+unit (``sg13g2_sdfrbpq_1``) at 300.1 fF against its 300 fF limit, at the
+slow corner. The eco stage swaps a driver for the next size only where
+its own extraction reads it over the limit, and its report after each
+step listed no capacitance violator, so its parasitics read this net
+below 300 fF where sign-off's read 0.1 fF over. The stage needs a margin
+on that limit; that is not yet in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_r4`` (first grid)
+     - ``signoff_r6`` (second grid)
+   * - Setup, ``func`` slow
+     - +0.220 ns
+     - +0.218 ns
+   * - Hold, fast
+     - +0.059 ns
+     - +0.062 ns
+   * - Power at the virus window
+     - 164.6 mW
+     - 163.3 mW
+   * - Sign-off IR, VDD: mean, worst
+     - 6.24, 8.63 mV
+     - 5.34, 6.61 mV (0.55%), at (930, 1164) um
+   * - Sign-off IR, VSS: mean, worst
+     - 6.56, 9.30 mV
+     - 4.87, 6.17 mV (0.51%), at (941, 1848) um
+   * - Worst above the mean
+     - 2.39 mV (VDD), 2.74 mV (VSS)
+     - 1.27 mV (VDD), 1.30 mV (VSS)
+   * - Antennas, DRC, LVS, routing
+     - clean
+     - clean (density not checked)
+
+The worst points are where they were: the repeaters above row B for VDD
+and the north mouth of the west channel for VSS. Means and worst points
+are from the logs of sign-off's ``ir`` check (``ir/VDD.log``,
+``ir/VSS.log`` and the voltage files beside them).

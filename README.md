@@ -53,8 +53,9 @@ the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
 66e4cdc and fa51a9a. **The head of the flow has not been through a full
 run**; the signed-off layout is that of 246376b.
 
-The full runs of the second grid stopped in `make eco` on antenna
-violations of long Metal2 nets (`signoff_r5`, `signoff_r6`). Their cause
+The first full runs of the second grid stopped in `make eco` on antenna
+violations of long Metal2 nets (`signoff_r5`, and the first eco pass of
+`signoff_r6`). Their cause
 is found: a 390 um Metal2 piece into one gate, whose diodes the router
 joined through Metal3 because decap fills the sites by the gate. The eco
 stage now ends with a step of its own (`flow/antenna_wire.tcl`) that puts
@@ -64,8 +65,14 @@ of `signoff_r5` and `signoff_r6` it left no antenna and no routing
 violation (runs `antenna_trial_r5`, `antenna_trial_r6` and
 `antenna_step_r6`, `runs/signoff_r6.rst`). Run `signoff_r6` is not a clean run of one
 commit: its clone moved twice before `make eco`, whose inputs alone
-changed. Its eco stage ended with no antenna violation (the router's own
-round cleared the last), and its sign-off had not ended at this commit.
+changed. On the second grid it gave **SIGNOFF FAIL** with 28 checks
+passed: DRC, LVS, antennas, routing, timing (setup +0.218 ns, hold
++0.062 ns) and IR passed, and one flip-flop of the lag unit drives
+300.1 fF against its 300 fF limit at the slow corner (electrical), which
+the eco stage's own extraction read under the limit. Sign-off's IR there
+is 6.61 mV worst on VDD and 6.17 mV on VSS at 163.3 mW (8.63 and
+9.30 mV in `signoff_r4`), and the worst point stands 1.27 and 1.30 mV
+above the mean drop (2.39 and 2.74 mV in `signoff_r4`).
 
 CI (`.ci/run`) passed from a clean clone of commit 0dbff2d with an empty
 HOME: 5 steps in 11 minutes, beside the sign-off of run `signoff_r6`.
@@ -111,8 +118,12 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's new antenna step has been run on copies of routed
-  databases only, not in a full run;
+* the eco stage's antenna step of the head (wire diodes first, then the
+  router's rounds) has been run on copies of routed databases only, not
+  in a full run;
+* the eco stage swaps a driver only where its own extraction reads it
+  over its capacitance limit, with no margin: in `signoff_r6` sign-off
+  read one flip-flop of the lag unit at 300.1 fF against 300 fF;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
