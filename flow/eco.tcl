@@ -45,9 +45,30 @@ proc violations {check} {
   }
   return $pins
 }
+# OpenSTA takes a slack within 1 fF of zero as met (its tolerance for equal
+# values), so -violators missed a flip-flop of the lag unit at 300.1 fF
+# against 300 fF, which sign-off failed (run signoff_r6). Capacitance is
+# therefore judged here from the worst pins' figures, with 1% of margin.
+proc near_capacitance_limit {margin count} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count $count -digits 5 -no_line_splits
+  set report [sta::redirect_string_end]
+  set pins {}
+  set rows 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> pin limit load]} {
+      incr rows
+      if {$load >= (1.0 - $margin) * $limit} { lappend pins $pin }
+    }
+  }
+  if {$rows == $count && [llength $pins] == $count} {
+    error "eco: all $count listed pins are near their capacitance limit; list more"
+  }
+  return $pins
+}
 proc overloaded_drivers {} {
   set names {}
-  foreach name [concat [violations -max_capacitance] [violations -max_slew]] {
+  foreach name [lsort -unique [concat [near_capacitance_limit 0.01 200] [violations -max_capacitance] [violations -max_slew]]] {
     # brackets are bus bits on macro pins and ports, and part of the
     # escaped name in a register's
     set object {}
