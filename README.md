@@ -121,9 +121,13 @@ Open besides the IR hot spots:
 * the eco stage's antenna step of the head (wire diodes first, then the
   router's rounds) has been run on copies of routed databases only, not
   in a full run;
-* the eco stage swaps a driver only where its own extraction reads it
-  over its capacitance limit, with no margin: in `signoff_r6` sign-off
-  read one flip-flop of the lag unit at 300.1 fF against 300 fF;
+* in `signoff_r6` sign-off read one flip-flop of the lag unit at
+  300.1 fF against 300 fF. The eco stage's own extraction read it at
+  300.1 fF too, but OpenSTA takes a slack within 1 fF of zero as met, so
+  `report_check_types -violators` left it out. Since commit fa89832 the
+  stage swaps every driver within 1% of its capacitance limit; on that
+  run's parasitics this finds that flip-flop alone. It has not been
+  through a full run;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
