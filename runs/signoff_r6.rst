@@ -157,11 +157,15 @@ Sign-off
 
 Every other check passed. The one miss is a settings flip-flop of the lag
 unit (``sg13g2_sdfrbpq_1``) at 300.1 fF against its 300 fF limit, at the
-slow corner. The eco stage swaps a driver for the next size only where
-its own extraction reads it over the limit, and its report after each
-step listed no capacitance violator, so its parasitics read this net
-below 300 fF where sign-off's read 0.1 fF over. The stage needs a margin
-on that limit; that is not yet in the flow.
+slow corner. The eco stage swaps a driver for the next size where
+``report_check_types -violators`` lists it, and its report after each
+step listed no capacitance violator. Read again from the stage's own
+parasitics after the first ``func`` step, with ``-max_count`` and five
+digits, the pin stands at 0.3001 pF, slack -0.0001 pF, ``VIOLATED``:
+OpenSTA takes a slack within 1 fF of zero as met in its list of
+violators. Since fa89832 the stage swaps every driver within 1% of its
+capacitance limit; on these parasitics that list is this flip-flop
+alone (``u_lag_removal/decay[13]`` at 295.9 fF is next).
 
 .. list-table::
    :header-rows: 1
