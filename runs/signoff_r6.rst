@@ -199,3 +199,52 @@ The worst points are where they were: the repeaters above row B for VDD
 and the north mouth of the west channel for VSS. Means and worst points
 are from the logs of sign-off's ``ir`` check (``ir/VDD.log``,
 ``ir/VSS.log`` and the voltage files beside them).
+
+Own checks
+----------
+
+``make signoff`` ran every own check after sign-off, each to the end::
+
+   signoff FAIL (SIGNOFF FAIL)
+   four-state PASS
+   scan-shift PASS
+   bist-netlist PASS
+   check-floorplan PASS
+   clock-check PASS
+   views PASS
+   ir-maps PASS
+
+* clock check: worst insertion 2.344 ns (``tck`` in ``shift``, slow),
+  worst skew 0.296 ns (``pix_clk`` in ``func``, slow), macros 0.080 ns
+  early to 0.034 ns late for ``tck`` in ``shift`` at slow;
+* views: 19 views, 6 models within 20 ps of the block at every port;
+* own IR maps (``scripts/ir_maps.tcl``, 5 sources)::
+
+     IR VDD at 1.0x 6.69 mV (0.557%), at 1.25x 8.36 mV (0.696%), worst at u_state_store/place21105 (930.7000, 1164.7310), 5 sources
+     IR VSS at 1.0x 6.19 mV (0.516%), at 1.25x 7.74 mV (0.645%), worst at input8794 (942.2050, 1848.2070), 5 sources
+
+  with a mean drop of 5.41 mV (VDD) and 4.89 mV (VSS) in its log, against
+  8.66 and 9.34 mV worst at 1.0 times in ``signoff_r4``. The maps are
+  ``doc/images/ir_r6_VDD.png`` and ``doc/images/ir_r6_VSS.png``.
+
+``scripts/ir_hotspots.py`` on these maps (tiles of 50 um, drops at 1.0
+times)::
+
+   VDD: mean standard-cell power per 50 um tile 0.041 mW
+     x 900 y 1150: drop 6.69 mV, 1.227 mW (30 x mean), repair buffer 1.120, clock 0.080, u_state_store 0.027
+     x 950 y 1150: drop 6.50 mV, 0.284 mW (7 x mean), repair buffer 0.234, u_state_store 0.026, clock 0.024
+     x 950 y 1850: drop 6.36 mV, 0.140 mW (3 x mean), port buffer 0.127, repair buffer 0.014, other 0.000
+     x 900 y 900: drop 6.31 mV, 0.011 mW (0 x mean), repair buffer 0.011, other 0.000, u_lag_removal 0.000
+   VSS: mean standard-cell power per 50 um tile 0.040 mW
+     x 900 y 1800: drop 6.19 mV, 0.442 mW (11 x mean), port buffer 0.442, other 0.000
+     x 950 y 1800: drop 6.13 mV, 0.697 mW (17 x mean), repair buffer 0.307, u_state_store 0.253, port buffer 0.137
+     x 900 y 1150: drop 6.06 mV, 1.328 mW (33 x mean), repair buffer 1.219, clock 0.080, u_state_store 0.029
+
+The repeater cluster above row B (30 times the mean power in one tile)
+is still the worst VDD tile, 0.19 mV above the tile east of it and
+0.38 mV above a tile of the same channel with almost no power (x 900,
+y 900); in ``signoff_r4`` it was 8.50 mV against a worst of 8.66 mV. The
+north mouth's port buffers are the worst VSS tile. Both now stand about
+1.3 mV above the mean drop, against 2.4 to 2.7 mV before. Whether that
+counts as cleared is judged on a clean run: this run's layout differs
+from the head's flow in its eco stage, and it failed sign-off.
