@@ -265,14 +265,15 @@ both over the core.
      - ``make signoff NUM_CORES=8`` from a clean clone of a436d13, moved
        to 57f5f4e during routing and to e91079d in ``make eco``
        (``runs/signoff_r6.rst``)
-     - ``make eco`` ended with no antenna violation, after a first pass
-       whose wire diodes, drawn after a routing pass of the same session,
-       were lost; sign-off not ended at this row's commit
-     - +0.218 ns (the stage's own extraction)
-     - 
-     - +0.062 ns fast (the stage's own extraction)
+     - SIGNOFF FAIL, 28 passed, on one pin at 300.1 fF against 300 fF;
+       every own check passed; ``make eco`` had ended with no antenna
+       violation, after a first pass whose wire diodes, drawn after a
+       routing pass of the same session, were lost
+     - +0.218 ns func slow (extracted)
+     - 0 (setup)
+     - +0.062 ns fast
      - 0 (global route)
-     - 0 (router)
+     - 0 markers outside the macros
      - 
      - 
    * - ``signoff_r7``

@@ -72,7 +72,10 @@ passed: DRC, LVS, antennas, routing, timing (setup +0.218 ns, hold
 the eco stage's own extraction read under the limit. Sign-off's IR there
 is 6.61 mV worst on VDD and 6.17 mV on VSS at 163.3 mW (8.63 and
 9.30 mV in `signoff_r4`), and the worst point stands 1.27 and 1.30 mV
-above the mean drop (2.39 and 2.74 mV in `signoff_r4`).
+above the mean drop (2.39 and 2.74 mV in `signoff_r4`). All seven own
+checks passed in that run, the own IR maps at 0.70% (VDD) and 0.65% (VSS)
+at 1.25 times the virus power (`doc/images/ir_r6_VDD.png`,
+`doc/images/ir_r6_VSS.png`).
 
 CI (`.ci/run`) passed from a clean clone of commit 0dbff2d with an empty
 HOME: 5 steps in 11 minutes, beside the sign-off of run `signoff_r6`.
