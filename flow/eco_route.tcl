@@ -129,12 +129,19 @@ proc wire_segments {net layer_name} {
 # signoff_r6, whose diodes were left unjoined so). Its pin A
 # (Metal1, 0.38 to 0.98 um from the cell's left edge, 2.08 to 2.68 um up)
 # takes the via 0.48 um in, where the Metal2 tracks cross the sites; spacer
-# cells in the way (decap and fill) are taken out. Returns the number placed.
+# cells in the way (decap and fill) are taken out. The via is a path of its
+# own that lands on the wire: drawn as a Metal2 branch from one of the
+# wire's points, it doubled a piece of the wire, and the extraction then left
+# the diode's via unjoined to the wire (the net was split in two in the
+# parasitics of the head's eco stage on signoff_r6's route, run
+# eco_trial_r8, while the antenna check took the diode as joined).
+# Returns the number placed.
 proc wire_diodes {report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set via [$tech findVia Via1_YY]
+  set metal1 [$tech findLayer Metal1]
   set dbu [$block getDbUnitsPerMicron]
   set placed 0
   foreach violation [antenna_violations $report] {
@@ -162,7 +169,7 @@ proc wire_diodes {report} {
         [$inst findITerm A] connect $net
         set encoder [odb::dbWireEncoder]
         $encoder append [$net getWire]
-        $encoder newPath $junction
+        $encoder newPath $metal1 ROUTED
         $encoder addPoint $x0 $via_y
         $encoder addTechVia $via
         $encoder end
