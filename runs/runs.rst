@@ -310,3 +310,41 @@ both over the core.
      - 0 (router)
      - 
      - 
+   * - ``eco_trial_r8``
+     - ``make eco`` of b0aa1df on a copy of the route stage of
+       ``signoff_r6``, 4 threads (``runs/signoff_r8.rst``)
+     - eco stage, then ``signoff run --only electrical,timing,antenna``:
+       those passed, parasitics failed on two nets split by the wire
+       diodes' drawn branch
+     - +0.218 ns func slow (extracted)
+     - 0 (setup)
+     - +0.064 ns fast
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - ``signoff_r8``
+     - ``make signoff NUM_CORES=8`` from a clean clone of b0aa1df
+       (``runs/signoff_r8.rst``)
+     - SIGNOFF FAIL, 28 passed, on parasitics (``net20153`` and
+       ``net20161`` split at their wire diodes); own checks: views failed
+       on the same nets, the other six passed
+     - +0.218 ns func slow (extracted)
+     - 0 (setup)
+     - +0.065 ns fast
+     - 0 (global route)
+     - 0 markers outside the macros
+     - 1.038 mm2
+     - 
+   * - ``antenna_fix_r8``
+     - ``signoff_r8`` after its last ``func`` step,
+       ``flow/antenna_wire.tcl`` of 476660f, 4 threads
+     - 5 wire diodes and one ``detailed_route``: 5 antenna violations to
+       0; every net one tree in an extraction like sign-off's
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 

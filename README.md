@@ -50,36 +50,40 @@ margin) cut the worst drop of the previous layout, `route_third`, from
 8.67 to 6.91 mV (VDD) and from 9.20 to 6.39 mV (VSS), and the excess over
 the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
 `runs/ir_virus.rst`). That grid is in the flow since commits d1f8f56,
-66e4cdc and fa51a9a. **The head of the flow has not been through a full
-run**; the signed-off layout is that of 246376b.
+66e4cdc and fa51a9a, and has been through the full runs `signoff_r6` and
+`signoff_r8`, neither of which passed; the signed-off layout is that of
+246376b.
 
 The first full runs of the second grid stopped in `make eco` on antenna
 violations of long Metal2 nets (`signoff_r5`, and the first eco pass of
-`signoff_r6`). Their cause
-is found: a 390 um Metal2 piece into one gate, whose diodes the router
-joined through Metal3 because decap fills the sites by the gate. The eco
+`signoff_r6`), whose diodes the router joined through Metal3. The eco
 stage now ends with a step of its own (`flow/antenna_wire.tcl`) that puts
 a diode under such a wire with a drawn via before any routing pass of its
-session, and then runs the router's rounds; on copies of routed databases
-of `signoff_r5` and `signoff_r6` it left no antenna and no routing
-violation (runs `antenna_trial_r5`, `antenna_trial_r6` and
-`antenna_step_r6`, `runs/signoff_r6.rst`). Run `signoff_r6` is not a clean run of one
-commit: its clone moved twice before `make eco`, whose inputs alone
-changed. On the second grid it gave **SIGNOFF FAIL** with 28 checks
-passed: DRC, LVS, antennas, routing, timing (setup +0.218 ns, hold
-+0.062 ns) and IR passed, and one flip-flop of the lag unit drives
-300.1 fF against its 300 fF limit at the slow corner (electrical), which
-the eco stage's own extraction read under the limit. Sign-off's IR there
-is 6.61 mV worst on VDD and 6.17 mV on VSS at 163.3 mW (8.63 and
-9.30 mV in `signoff_r4`), and the worst point stands 1.27 and 1.30 mV
-above the mean drop (2.39 and 2.74 mV in `signoff_r4`). All seven own
-checks passed in that run, the own IR maps at 0.70% (VDD) and 0.65% (VSS)
-at 1.25 times the virus power (`doc/images/ir_r6_VDD.png`,
-`doc/images/ir_r6_VSS.png`).
+session, and then runs the router's rounds (`runs/signoff_r6.rst`).
+Run `signoff_r6` (not a clean run of one commit) failed on one pin at
+300.1 fF against 300 fF, which the eco stage now meets with a 1% margin.
+
+Run `signoff_r8`, a clean `make signoff NUM_CORES=8 RECORD=1` of commit
+b0aa1df, gave **SIGNOFF FAIL** with 28 checks passed, on parasitics
+alone: two of the five nets that got a wire diode (`net20153`,
+`net20161`) were split in two in the extraction, since the via had been
+drawn as a Metal2 branch that doubled a piece of the wire; the own views
+check failed on the same two nets, and the other six own checks passed
+(`runs/signoff_r8.rst`). Everything else passed, the capacitance of
+`signoff_r6` included: setup +0.218 ns, hold +0.065 ns, power
+163.26 mW, 0 DRC markers outside the macros, LVS clean, and sign-off's
+IR 6.61 mV worst on VDD and 6.17 mV on VSS (8.63 and 9.30 mV in
+`signoff_r4`), 1.27 and 1.30 mV above the mean drop (2.39 and 2.74 mV in
+`signoff_r4`). Commit 476660f draws the via as a path of its own; on a
+copy of that run's database the step left 0 antenna and 0 routing
+violations and every net in one piece in an extraction like sign-off's
+(run `antenna_fix_r8`). **No clean run of 476660f has ended yet**; run
+`signoff_r9` is that run.
 
 CI (`.ci/run`) passed from a clean clone of commit 0dbff2d with an empty
 HOME: 5 steps in 11 minutes, beside the sign-off of run `signoff_r6`.
-The commits after it change records and documents only.
+The commits after it change records, documents and the eco stage's
+scripts (fa89832, 476660f), which CI does not run.
 
 ## Targets and results
 
@@ -121,16 +125,9 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's antenna step of the head (wire diodes first, then the
-  router's rounds) has been run on copies of routed databases only, not
-  in a full run;
-* in `signoff_r6` sign-off read one flip-flop of the lag unit at
-  300.1 fF against 300 fF. The eco stage's own extraction read it at
-  300.1 fF too, but OpenSTA takes a slack within 1 fF of zero as met, so
-  `report_check_types -violators` left it out. Since commit fa89832 the
-  stage swaps every driver within 1% of its capacitance limit; on that
-  run's parasitics this finds that flip-flop alone. It has not been
-  through a full run;
+* the eco stage's antenna step with the via as a path of its own
+  (476660f) has been run on a copy of a routed database only
+  (`antenna_fix_r8`), not yet in a full run;
 * fanout over the kit's limit of 8 on some settings registers and repair
   buffers, which sign-off does not judge;
 * the virus power is computed from activity without cell delays, so
