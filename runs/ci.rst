@@ -77,3 +77,25 @@ checkout and passed, 16 of 16 items in 81 s (``bench_pixels_per_clock`` = 1,
 commit, which changes no RTL or flow file.
 
 Not run in CI: the clock tree and everything after it.
+
+Later runs of ``.ci/run``
+-------------------------
+
+Each from a fresh clone of the commit, with ``build/`` linked by hand to an
+empty cache folder and the command ``env -i PATH=$PATH HOME=EMPTY
+PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+   * - 0dbff2d
+     - ``ci: 5 passed, 0 failed``
+     - 9.5 min, beside the sign-off of run ``signoff_r6``
+   * - a60f058
+     - ``ci: 5 passed, 0 failed`` (bench 195 s, model 5 s, flow 340 s,
+       early 88 s, floorplan 3 s)
+     - 10.5 min, at a lower priority (``nice -n 10``) beside the route
+       stage of run ``signoff_r9``

@@ -80,10 +80,9 @@ violations and every net in one piece in an extraction like sign-off's
 (run `antenna_fix_r8`). **No clean run of 476660f has ended yet**; run
 `signoff_r9` is that run.
 
-CI (`.ci/run`) passed from a clean clone of commit 0dbff2d with an empty
-HOME: 5 steps in 11 minutes, beside the sign-off of run `signoff_r6`.
-The commits after it change records, documents and the eco stage's
-scripts (fa89832, 476660f), which CI does not run.
+CI (`.ci/run`) passed from a clean clone of commit a60f058 with an empty
+HOME: 5 steps in 10.5 minutes, beside run `signoff_r9` (`runs/ci.rst`).
+CI does not run the clock tree or any stage after it.
 
 ## Targets and results
 
