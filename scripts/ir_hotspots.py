@@ -1,10 +1,14 @@
 """Worst-drop tiles of the IR maps and the cells that draw their current.
 
 usage: python3 scripts/ir_hotspots.py IR_FOLDER INSTANCES_TSV [--tile UM] [--count N]
+                                     [--around X,Y ...]
 
 IR_FOLDER holds VDD.voltage.csv and VSS.voltage.csv from scripts/ir_maps.tcl
 and INSTANCES_TSV is the per-instance power that sign-off's power check
-writes (power/instances.tsv). Drops are at 1.0 times the power.
+writes (power/instances.tsv). Drops are at 1.0 times the power. --around prints the worst drop of each
+tile in the 3 x 3 tiles centred on the tile that holds the point X,Y (um),
+north row first, with the difference between the centre tile and the worst
+of its eight neighbours.
 """
 import argparse
 import collections
@@ -31,6 +35,7 @@ def main():
     parser.add_argument("instances")
     parser.add_argument("--tile", type=float, default=50.0)
     parser.add_argument("--count", type=int, default=6)
+    parser.add_argument("--around", action="append", default=[])
     args = parser.parse_args()
 
     power = {}
@@ -71,6 +76,27 @@ def main():
                 print(f"    x {key[0]:.0f} y {key[1]:.0f}: drop {tile_drop[key] * 1e3:.2f} mV, "
                       f"{tile_power[key] * 1e3:.3f} mW ({tile_power[key] / mean:.0f} x mean), "
                       + ", ".join(f"{name} {value * 1e3:.3f}" for name, value in kinds))
+        for point in args.around:
+            x, y = (float(value) for value in point.split(","))
+            cx, cy = int(x // args.tile) * args.tile, int(y // args.tile) * args.tile
+            if (cx, cy) not in tile_drop:
+                sys.exit(f"ir_hotspots: no points of {net} in the tile of {point}")
+            print(f"  around x {cx:.0f} y {cy:.0f} (mV):")
+            neighbours = []
+            for dy in (1, 0, -1):
+                row = []
+                for dx in (-1, 0, 1):
+                    key = (cx + dx * args.tile, cy + dy * args.tile)
+                    if key in tile_drop:
+                        row.append(f"{tile_drop[key] * 1e3:6.2f}")
+                        if (dx, dy) != (0, 0):
+                            neighbours.append(tile_drop[key])
+                    else:
+                        row.append("     -")
+                print("    " + " ".join(row))
+            if not neighbours:
+                sys.exit(f"ir_hotspots: the tile of {point} has no neighbour with points")
+            print(f"    centre minus worst neighbour: {(tile_drop[(cx, cy)] - max(neighbours)) * 1e3:+.2f} mV")
 
 
 main()
