@@ -273,7 +273,78 @@ placed as in the stage and 7 threads:
 The router kept the drawn vias. The trial ran outside ``make``; the full
 runs after it are ``signoff_r6`` and ``signoff_r7``.
 
-The layout that was signed off (run ``signoff_r4``) therefore still has
-the grid of the first attempt. Its maps are ``doc/images/ir_VDD.png``
-and ``doc/images/ir_VSS.png``, and the hot spots stay in
-``signoff/pending``.
+Run ``signoff_r4``, signed off before the second grid was in a full
+run, has the grid of the first attempt.
+
+Final layout (run signoff_r9)
+-----------------------------
+
+The second grid passed sign-off in run ``signoff_r9`` (a clean
+``make signoff`` of 476660f, ``runs/signoff_r9.rst``), after full runs
+that failed on other causes (``signoff_r5``, ``signoff_r6``,
+``signoff_r8``). Its maps, from ``make ir-maps`` in that run at 1.25
+times its virus power, are ``doc/images/ir_VDD.png`` and
+``doc/images/ir_VSS.png``; the maps of the layout before any grid change
+stay as ``doc/images/ir_before_VDD.png`` and ``ir_before_VSS.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``route_second``; sign-off of ``signoff_r4`` where named)
+     - After (``signoff_r9``)
+   * - Power over the window
+     - 164.6 mW
+     - 163.3 mW
+   * - Sign-off worst drop, VDD
+     - 8.63 mV (``signoff_r4``)
+     - 6.61 mV (0.55%) at ``u_state_store/place21105`` (930.7, 1164.7)
+   * - Sign-off worst drop, VSS
+     - 9.30 mV (``signoff_r4``)
+     - 6.17 mV (0.51%) at ``input8794`` (942.2, 1848.2)
+   * - Sign-off worst above the mean drop, VDD and VSS
+     - 2.39 and 2.74 mV (``signoff_r4``)
+     - 1.27 and 1.30 mV
+   * - Own maps, VDD worst at 1.0 and 1.25 times
+     - 8.80 mV, 11.00 mV (0.92%), at (930, 1157)
+     - 6.69 mV, 8.36 mV (0.70%), at (930.7, 1164.7)
+   * - Own maps, VSS worst at 1.0 and 1.25 times
+     - 9.23 mV, 11.54 mV (0.96%), at (945, 1849)
+     - 6.19 mV, 7.74 mV (0.65%), at (942.2, 1848.2)
+   * - Densest tile (VDD map)
+     - 1.14 mW, repeaters at (900, 1150)
+     - 1.23 mW, repeaters at (900, 1150)
+   * - What was changed
+     - 
+     - Metal5 straps every 8 rows, TopMetal1 stripes 12 um, free sites by
+       the strong buffers (first attempt); Metal1 to TopMetal1 stacks of
+       eight via columns and a ring in the die margin (second); four free
+       sites each side of every ``sg13g2_buf_4`` (third)
+
+The 50 um tiles around the two hot spots, from ``scripts/ir_hotspots.py
+--around`` on the own maps at 1.0 times (north row first, mV)::
+
+   signoff_r4, VDD, around (900, 1150)     signoff_r9, VDD, around (900, 1150)
+      7.30   7.33   7.14                      6.02   6.07   6.00
+      8.29   8.50   8.46                      6.21   6.69   6.50
+      7.73   7.81   7.80                      6.00   6.13   6.13
+   signoff_r4, VSS, around (900, 1800)     signoff_r9, VSS, around (900, 1800)
+         -   8.16   8.14                         -   5.58   5.55
+         -   9.34   9.24                         -   6.19   6.13
+         -   7.71   7.83                         -   5.44   5.46
+
+(``-``: the macro column west of the channel, which has no cell.) The
+repeater tile stood 0.69 to 1.17 mV above the tiles north and south of it
+on VDD and stands 0.56 to 0.62 mV above them now; the north mouth stood
+1.18 to 1.63 mV above them on VSS and stands 0.61 to 0.75 mV above them
+now. The hot spots are therefore lower by about a quarter to a third and
+stand out about half as much, but they are not cleared: the repeaters
+still draw 30 times the mean power in one tile, since the free sites of
+the third attempt moved few of them. The item stays in
+``signoff/pending`` with these figures. Spreading the state read's
+repeaters over the channel (a placement density limit or blockage there,
+or a repeater chain placed by script) is the change not yet tried. The
+drop meets both limits with margin: 0.55% against 1.6% at sign-off, and
+0.70% against 2% at 1.25 times in the own maps. Timing, the 3.0 ns
+insertion cap (2.345 ns), routing of the north bus on Metal5 (0 routing
+violations) and utilization (55.4% routed) hold on that layout.

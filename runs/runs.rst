@@ -348,3 +348,15 @@ both over the core.
      - 0 (router)
      - 
      - 
+   * - ``signoff_r9``
+     - ``make signoff NUM_CORES=12`` from a clean clone of 476660f
+       (``runs/signoff_r9.rst``)
+     - SIGNOFF PASS, 29 passed, and every own check passed; the signed-off
+       layout
+     - +0.218 ns func slow (extracted)
+     - 0 (setup)
+     - +0.065 ns fast
+     - 0 (global route)
+     - 0 markers outside the macros
+     - 1.038 mm2
+     - 55.4% routed

@@ -14,71 +14,53 @@ scan.
 
 ![routed layout](doc/images/layout.png)
 
-*Routed block after `make eco` in run `signoff_r4` (runs/runs.rst): the
+*Routed block after `make eco` in run `signoff_r9` (runs/runs.rst): the
 twelve macros in four rows with the two logic bands between them, cells
-coloured by unit and fill in grey.*
+coloured by unit and fill in grey (made by `make layout-image`,
+`scripts/placement_image.py`).*
 
 ## Status
 
-The block is **signed off** on the layout of commit 246376b. Run
-`signoff_r4` was one `make signoff NUM_CORES=8 RECORD=1` from a clean
+The block is **signed off** on the layout of commit 476660f. Run
+`signoff_r9` was one `make signoff NUM_CORES=12 RECORD=1` from a clean
 clone of that commit with an empty build folder. It gave **SIGNOFF PASS**
 (29 checks passed; frozen, rebuilt, levels, faults and record not
 applicable, record because the run wrote its figures to
 `runs/signoff.csv`), and every own check passed: four-state, scan shift
 through 8 chains of 1,015 flip-flops, BIST from the TAP on the routed
 netlist with the stuck bit caught, floorplan check, clock check, hand-off
-views and IR maps (`runs/signoff_r4.rst`).
-
-**Release 1.0** is that layout. After `signoff_r4`, `signoff run
-signoff/mozarkite_xic.toml --release` on the same build folder, with the
-checkout at commit e036529 (246376b plus the run's `runs/signoff.csv` and
-`signoff/pending`), gave SIGNOFF PASS with 30 checks passed and the
-record compared (run `release_1_0`, `runs/release_1_0.rst`).
+views and IR maps (`runs/signoff_r9.rst`). That layout has the second
+power grid (Metal1 to TopMetal1 stacks of eight via columns, a Metal5 and
+TopMetal1 ring in the die margin), the trimmed test-clock chains, hold
+repaired to a margin, the power window at the virus load, and the eco
+stage's antenna step and capacitance margin.
 
 Hand-off margins beyond sign-off are met on that layout: setup in `func`
-at the slow corner is +0.220 ns (+0.15 ns asked for), and hold is
-+0.059 ns at the fast corner in both modes (+0.010 ns asked for).
+at the slow corner is +0.218 ns (+0.15 ns asked for), and hold is
++0.065 ns at the fast corner in both modes (+0.010 ns asked for).
 
-One item stays open in `signoff/pending`: the virus IR hot spots of that
-layout's grid. The drop meets its limit with margin (own maps 0.90% on
-VDD and 0.97% on VSS at 1.25 times the virus power, limit 2%), but the
-north port buffers at the west channel's mouth and the state read
-repeaters above row B stand 2.4 to 2.6 mV above the mean drop. A second grid (Metal1 to TopMetal1
-stacks of eight via columns, a Metal5 and TopMetal1 ring in the die
-margin) cut the worst drop of the previous layout, `route_third`, from
-8.67 to 6.91 mV (VDD) and from 9.20 to 6.39 mV (VSS), and the excess over
-the mean to 1.44 mV, when rebuilt on a copy of it (run `ir_regrid_r3`,
-`runs/ir_virus.rst`). That grid is in the flow since commits d1f8f56,
-66e4cdc and fa51a9a, and has been through the full runs `signoff_r6` and
-`signoff_r8`, neither of which passed; the signed-off layout is that of
-246376b.
+**Release 1.0** is the earlier layout of commit 246376b (run `signoff_r4`,
+`runs/release_1_0.rst`).
+The release run of the layout of `signoff_r9` had not ended at this
+commit.
 
-The first full runs of the second grid stopped in `make eco` on antenna
-violations of long Metal2 nets (`signoff_r5`, and the first eco pass of
-`signoff_r6`), whose diodes the router joined through Metal3. The eco
-stage now ends with a step of its own (`flow/antenna_wire.tcl`) that puts
-a diode under such a wire with a drawn via before any routing pass of its
-session, and then runs the router's rounds (`runs/signoff_r6.rst`).
-Run `signoff_r6` (not a clean run of one commit) failed on one pin at
-300.1 fF against 300 fF, which the eco stage now meets with a 1% margin.
+One item stays open in `signoff/pending`: the virus IR hot spots. They
+were lowered but not cleared after three attempts (`runs/ir_virus.rst`).
+Sign-off's worst drop is 6.61 mV on VDD and 6.17 mV on VSS (8.63 and
+9.30 mV on the layout of `signoff_r4`), 1.27 and 1.30 mV above the mean
+drop (2.39 and 2.74 mV before), and the drop meets its limits with margin
+(0.55% against 1.6%; own maps 0.70% and 0.65% at 1.25 times the virus
+power, against 2%). The state read repeaters above row B still draw 30
+times the mean power in one 50 um tile, and that tile and the north port
+buffers at the west channel's mouth stand 0.3 to 0.75 mV above the tiles
+north and south of them (about twice that before). Spreading those
+repeaters is the change not yet tried.
 
-Run `signoff_r8`, a clean `make signoff NUM_CORES=8 RECORD=1` of commit
-b0aa1df, gave **SIGNOFF FAIL** with 28 checks passed, on parasitics
-alone: two of the five nets that got a wire diode (`net20153`,
-`net20161`) were split in two in the extraction, since the via had been
-drawn as a Metal2 branch that doubled a piece of the wire; the own views
-check failed on the same two nets, and the other six own checks passed
-(`runs/signoff_r8.rst`). Everything else passed, the capacitance of
-`signoff_r6` included: setup +0.218 ns, hold +0.065 ns, power
-163.26 mW, 0 DRC markers outside the macros, LVS clean, and sign-off's
-IR 6.61 mV worst on VDD and 6.17 mV on VSS (8.63 and 9.30 mV in
-`signoff_r4`), 1.27 and 1.30 mV above the mean drop (2.39 and 2.74 mV in
-`signoff_r4`). Commit 476660f draws the via as a path of its own; on a
-copy of that run's database the step left 0 antenna and 0 routing
-violations and every net in one piece in an extraction like sign-off's
-(run `antenna_fix_r8`). **No clean run of 476660f has ended yet**; run
-`signoff_r9` is that run.
+Earlier full runs of the second grid failed, each on a cause now fixed
+(`runs/signoff_r6.rst`, `runs/signoff_r8.rst`): antenna violations of
+long Metal2 nets in `make eco` (`signoff_r5`), one pin at 300.1 fF
+against 300 fF (`signoff_r6`), and two nets split in the extraction at
+the vias of their wire diodes (`signoff_r8`).
 
 CI (`.ci/run`) passed from a clean clone of commit a60f058 with an empty
 HOME: 5 steps in 10.5 minutes, beside run `signoff_r9` (`runs/ci.rst`).
@@ -86,34 +68,34 @@ CI does not run the clock tree or any stage after it.
 
 ## Targets and results
 
-Figures come from run `signoff_r4` (`runs/signoff_r4.rst`) unless the
-row names another run. Each run is recorded in `runs/`.
+Figures come from run `signoff_r9` (`runs/signoff_r9.rst`, commit
+476660f) unless the row names another run. Each run is recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per clock | 1.0000 | `signoff_r4`, bench `workload` |
-| Latency | 2 lines + 32 = 3,776 clocks | 3,772 clocks | `signoff_r4`, bench `workload` |
-| Setup, slow corner (`func`, `shift`) | 8.69 ns, 0.26 ns uncertainty, 5% OCV; hand-off asks +0.15 ns | +0.220 ns, +13.44 ns | `signoff_r4`, extracted |
-| Setup, fast corner (`func`, `shift`) | | +2.59 ns, +17.38 ns | `signoff_r4` |
-| Hold, slow and fast (`func`, `shift`) | 0.05 ns uncertainty; hand-off asks +0.010 ns | +0.170 ns slow, +0.059 ns fast in both modes | `signoff_r4` |
-| Clock insertion | 3.0 ns | 2.443 ns worst (`tck` in `shift`, slow) | `make clock-check` in `signoff_r4` |
-| Clock skew | 0.6 ns | 0.313 ns worst (`pix_clk` in `func` and `tck` in `shift`, slow) | same run |
-| Macro clock offset | at most 0.2 ns early | 0.107 ns early to 0.048 ns late | same run |
-| Port register skew | signoff's port bars | 0.167 ns | `signoff_r4`, `clocks` |
-| Clock slew | 150 ps at typical | 74.8 ps | `signoff_r4`, `clocks` |
-| Utilization | 53% at placement | 52.9% after global placement, 53.2% after detailed placement, 55.4% routed | `make check-floorplan` and `placement` in `signoff_r4` |
-| Outline | at most 5,231,000 um2, 1.5:1, long side north | die 2,800.98 x 1,867.32 um (5,230,326 um2) | `signoff_r4`, `goals` |
-| Cells | about 31,000 | 43,805 synthesized (40,694 logic cells, 8,154 flip-flops; per unit in `runs/unit_size.rst`), 59,272 placed | `signoff_r4` |
-| Power at the virus window | | 164.6 mW | `signoff_r4`, `power` |
-| Static IR drop | 1.6% at virus power | 0.78% worst (VSS) | `signoff_r4`, `ir` |
-| Static IR drop, own maps | 2% at 1.25 x virus power | 0.90% VDD, 0.97% VSS (`doc/images/ir_VDD.png`, `ir_VSS.png`; before the first grid change `ir_before_*.png`, second grid on a copy `ir_grid2_*.png`) | `make ir-maps` in `signoff_r4` |
-| Electrical | Liberty and SDC limits | met; worst slew 0.589 ns against 0.595 ns (`A_DIN[19]` of `u_motion_1`, slow) | `signoff_r4` |
-| Routing | no violation | 0 router violations, 0 opens, 0 shorts | `signoff_r4` |
-| DRC | clean | 0 markers outside the macros (density not checked) | `signoff_r4` |
-| LVS | clean | clean, macros as black boxes | `signoff_r4` |
-| Scan | 8 balanced chains | 8 chains of 1,015 flip-flops, shifted through on the routed netlist | `make scan-shift` in `signoff_r4` |
-| Memory BIST | all 12 macros from the TAP | passes on the routed netlist; a stuck bit is caught | `make bist-netlist` in `signoff_r4` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 19 views, every net annotated, 6 Liberty models within 20 ps of the block at every port (largest residual 5 ps) | `make views` in `signoff_r4` |
+| Throughput | 1 pixel per clock | 1.0000 | `signoff_r9`, bench `workload` |
+| Latency | 2 lines + 32 = 3,776 clocks | 3,772 clocks | `signoff_r9`, bench `workload` |
+| Setup, slow corner (`func`, `shift`) | 8.69 ns, 0.26 ns uncertainty, 5% OCV; hand-off asks +0.15 ns | +0.218 ns, +12.81 ns | `signoff_r9`, extracted |
+| Setup, fast corner (`func`, `shift`) | | +2.62 ns, +17.30 ns | `signoff_r9` |
+| Hold, slow and fast (`func`, `shift`) | 0.05 ns uncertainty; hand-off asks +0.010 ns | +0.207 ns slow, +0.065 ns fast in both modes | `signoff_r9` |
+| Clock insertion | 3.0 ns | 2.345 ns worst (`tck` in `shift`, slow) | `make clock-check` in `signoff_r9` |
+| Clock skew | 0.6 ns | 0.298 ns worst (`pix_clk` in `func` and `tck` in `shift`, slow) | same run |
+| Macro clock offset | at most 0.2 ns early | 0.080 ns early to 0.035 ns late | same run |
+| Port register skew | signoff's port bars | 0.174 ns | `signoff_r9`, `clocks` |
+| Clock slew | 150 ps at typical | 61.8 ps | `signoff_r9`, `clocks` |
+| Utilization | 53% at placement | 52.9% after global placement, 53.2% after detailed placement, 55.4% routed | `make check-floorplan` and `placement` in `signoff_r9` |
+| Outline | at most 5,231,000 um2, 1.5:1, long side north | die 2,800.98 x 1,867.32 um (5,230,326 um2) | `signoff_r9`, `goals` |
+| Cells | about 31,000 | 43,805 synthesized (40,694 logic cells, 8,154 flip-flops; per unit in `runs/unit_size.rst`), 59,228 placed | `signoff_r9` |
+| Power at the virus window | | 163.3 mW | `signoff_r9`, `power` |
+| Static IR drop | 1.6% at virus power | 0.55% worst (VDD, 6.61 mV) | `signoff_r9`, `ir` |
+| Static IR drop, own maps | 2% at 1.25 x virus power | 0.70% VDD, 0.65% VSS (`doc/images/ir_VDD.png`, `ir_VSS.png`; before the first grid change `ir_before_*.png`, second grid on a copy `ir_grid2_*.png`, run `signoff_r6` `ir_r6_*.png`) | `make ir-maps` in `signoff_r9` |
+| Electrical | Liberty and SDC limits | met; worst slew 0.586 ns against 0.595 ns (`A_DIN[41]` of `u_motion_2`, slow), worst load 290.5 fF against 300 fF | `signoff_r9` |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts | `signoff_r9` |
+| DRC | clean | 0 markers outside the macros (density not checked) | `signoff_r9` |
+| LVS | clean | clean, macros as black boxes | `signoff_r9` |
+| Scan | 8 balanced chains | 8 chains of 1,015 flip-flops, shifted through on the routed netlist | `make scan-shift` in `signoff_r9` |
+| Memory BIST | all 12 macros from the TAP | passes on the routed netlist; a stuck bit is caught | `make bist-netlist` in `signoff_r9` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 19 views, every net annotated, 6 Liberty models within 20 ps of the block at every port | `make views` in `signoff_r9` |
 
 The cell count is well above the planned 31,000. With two lag terms, the
 fewest the specification allows, synthesis gives 43,805 cells (8,154
@@ -124,11 +106,11 @@ placed cells.
 
 Open besides the IR hot spots:
 
-* the eco stage's antenna step with the via as a path of its own
-  (476660f) has been run on a copy of a routed database only
-  (`antenna_fix_r8`), not yet in a full run;
-* fanout over the kit's limit of 8 on some settings registers and repair
-  buffers, which sign-off does not judge;
+* fanout: in the eco stage OpenSTA reports some drivers over the kit's
+  limit of 8 (up to 14 on `u_mbist/place19476/X`), where sign-off's
+  electrical check counts 5 on the same pin and passes; sign-off does not
+  count antenna diodes as fanout, and which pins make up the difference
+  was not traced;
 * the virus power is computed from activity without cell delays, so
   glitch power is left out (a note of the power check).
 
