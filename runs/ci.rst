@@ -99,3 +99,8 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        early 88 s, floorplan 3 s)
      - 10.5 min, at a lower priority (``nice -n 10``) beside the route
        stage of run ``signoff_r9``
+   * - 38ac269
+     - ``ci: 5 passed, 0 failed`` (bench 201 s, model 6 s, flow 324 s,
+       early 91 s, floorplan 4 s)
+     - 10.5 min, at a lower priority (``nice -n 10``) beside the release
+       run ``release_1_1``

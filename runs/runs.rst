@@ -360,3 +360,14 @@ both over the core.
      - 0 markers outside the macros
      - 1.038 mm2
      - 55.4% routed
+   * - ``release_1_1``
+     - ``signoff run --release -j 12`` on the build of ``signoff_r9``,
+       checkout at 38ac269 (``runs/release_1_1.rst``)
+     - SIGNOFF PASS, 30 passed, record compared
+     - +0.218 ns func slow (extracted)
+     - 0 (setup)
+     - +0.065 ns fast
+     - 
+     - 0 markers outside the macros
+     - 1.038 mm2
+     - 

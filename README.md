@@ -39,10 +39,13 @@ Hand-off margins beyond sign-off are met on that layout: setup in `func`
 at the slow corner is +0.218 ns (+0.15 ns asked for), and hold is
 +0.065 ns at the fast corner in both modes (+0.010 ns asked for).
 
-**Release 1.0** is the earlier layout of commit 246376b (run `signoff_r4`,
-`runs/release_1_0.rst`).
-The release run of the layout of `signoff_r9` had not ended at this
-commit.
+**Release 1.1** is that layout. After `signoff_r9`, `signoff run
+signoff/mozarkite_xic.toml --release` on the same build folder, with the
+checkout at commit 38ac269 (476660f plus records, the run's
+`runs/signoff.csv` and `signoff/pending`), gave SIGNOFF PASS with 30
+checks passed and the record compared (run `release_1_1`,
+`runs/release_1_1.rst`). Release 1.0 was the earlier layout of commit
+246376b (run `signoff_r4`, `runs/release_1_0.rst`).
 
 One item stays open in `signoff/pending`: the virus IR hot spots. They
 were lowered but not cleared after three attempts (`runs/ir_virus.rst`).
@@ -62,8 +65,8 @@ long Metal2 nets in `make eco` (`signoff_r5`), one pin at 300.1 fF
 against 300 fF (`signoff_r6`), and two nets split in the extraction at
 the vias of their wire diodes (`signoff_r8`).
 
-CI (`.ci/run`) passed from a clean clone of commit a60f058 with an empty
-HOME: 5 steps in 10.5 minutes, beside run `signoff_r9` (`runs/ci.rst`).
+CI (`.ci/run`) passed from a clean clone of commit 38ac269 with an empty
+HOME: 5 steps in 10.5 minutes, beside the release run (`runs/ci.rst`).
 CI does not run the clock tree or any stage after it.
 
 ## Targets and results
