@@ -41,7 +41,8 @@ at the slow corner is +0.218 ns (+0.15 ns asked for), and hold is
 
 **Release 1.1** is that layout. After `signoff_r9`, `signoff run
 signoff/mozarkite_xic.toml --release` on the same build folder, with the
-checkout at commit 38ac269 (476660f plus records, the run's
+checkout at commit 38ac269 (476660f plus records, an option of
+`scripts/ir_hotspots.py`, the run's
 `runs/signoff.csv` and `signoff/pending`), gave SIGNOFF PASS with 30
 checks passed and the record compared (run `release_1_1`,
 `runs/release_1_1.rst`). Release 1.0 was the earlier layout of commit
