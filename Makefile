@@ -18,9 +18,9 @@ SYNTH_INPUTS := design.json $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL)) const
                 constraints/func.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/via_trim.tcl flow/supply_pads.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl
-GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl flow/tie_share.tcl
 PLACE_INPUTS := flow/config.mk flow/buffer_padding.tcl
-CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/mode_hold.tcl flow/corners.tcl \
+CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/post_cts.tcl flow/slew_sizing.tcl flow/mode_hold.tcl flow/corners.tcl \
               constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
 ROUTE_INPUTS := flow/decap.tcl
@@ -196,3 +196,4 @@ clock-check:
 	ODB=$(or $(ODB),$(CLOCK_ODB)) SPEF=$(or $(SPEF),$(CLOCK_SPEF)) openroad -no_init -threads 2 -exit scripts/clock_tree.tcl
 include mk/handoff.mk
 include mk/ir.mk
+include mk/power.mk

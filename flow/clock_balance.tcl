@@ -53,3 +53,53 @@ level pix_clk pix_clk_$lead [list pix_clk_$other pix_clk_$other pix_clk_$other/A
 
 # tck in scan shift: the pixel tree leads
 level tck u_pix_clk_mux/u_cell {tck_tap tck_tap tck_tap/A ring_clk_test u_ring_clk_mux/u_cell u_ring_clk_mux/u_cell/A1}
+
+# The plan lets the macros lead the flip-flops of their band by up to
+# 0.2 ns. The tree builder's delay buffers on the macro branch follow its own
+# estimate of the register tree, which with buf_4 leaves left the macros
+# 0.22 ns ahead at the slow corner, so each band's macro branch is delayed
+# to a lead of about 0.1 ns.
+proc macro_lead {root clock} {
+  set net [[[[ord::get_db_block] findInst $root] getFirstOutput] getNet]
+  sta::worst_slack_cmd max
+  foreach kind {macro flop} { set times($kind) {} }
+  foreach iterm [clock_sinks $net] {
+    if {![info exists ::clock_pin($iterm)]} continue
+    set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "flop"}]
+    set vertex [lindex [$::clock_pin($iterm) vertices] 0]
+    set latencies [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $latencies $clock]} continue
+    dict for {corner time} [dict get $latencies $clock] {
+      if {[string match *slow* $corner]} { lappend times($kind) $time }
+    }
+  }
+  foreach kind {macro flop} {
+    if {![llength $times($kind)]} { error "no $kind latency below $root" }
+    set mean($kind) [expr {[tcl::mathop::+ {*}$times($kind)] / [llength $times($kind)] * 1e9}]
+  }
+  return [expr {$mean(flop) - $mean(macro)}]
+}
+
+foreach band {north south} {
+  set root pix_clk_$band
+  set branch ""
+  foreach iterm [[[[[ord::get_db_block] findInst $root] getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach sink [clock_sinks [[[$iterm getInst] getFirstOutput] getNet]] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set branch [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        break
+      }
+    }
+  }
+  if {$branch eq ""} { error "no macro branch below $root" }
+  estimate_parasitics -placement
+  set lead [macro_lead $root pix_clk]
+  set count [expr {int(floor(($lead - 0.1) / 0.12 + 0.5))}]
+  puts [format "clock balance macros %s: %.3f ns ahead at slow, %+d buffers at %s" $band $lead [expr {max($count, 0)}] $branch]
+  if {$count > 0} { delay_root $branch macro_${band}_delay $count }
+}
+estimate_parasitics -placement
+foreach band {north south} {
+  puts [format "clock balance macros %s: %.3f ns ahead at slow" $band [macro_lead pix_clk_$band pix_clk]]
+}

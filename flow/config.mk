@@ -55,10 +55,12 @@ export SCAN_CHAINS = 8
 # clock tree
 # Sinks and leaves within the kit's fanout limit of 8. Segments of 300 um
 # cost one buffer stage each, which keeps the insertion delay under 3.0 ns
-# across a band 2,780 um wide.
+# across a band 2,780 um wide. Leaves are buf_4 and the rest of the tree
+# buf_8, sized to their loads (doc/floorplan.rst, Clock tree). CTS_ARGS
+# replaces the separate settings, so they are repeated in it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_roots.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300 \
+                  -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/flow.sdc

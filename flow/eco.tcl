@@ -23,8 +23,29 @@ source $platform/setRC.tcl
 proc summary {label} {
   puts [format "eco %s: setup %.3f ns, hold %.3f ns" $label \
           [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay min -group_path_count 10 -format end
+  fanout_over 8
+}
+
+# OpenSTA's fanout check counts the inputs of antenna diodes, which are no
+# logic load (runs/fanout_count.rst), so fanout is counted here without them
+proc fanout_over {limit} {
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+      }
+      if {$loads > $limit} {
+        puts "fanout [$inst getName]/[[$iterm getMTerm] getName] $loads over $limit"
+        incr over
+      }
+    }
+  }
+  puts "fanout: $over pins over $limit"
 }
 summary before
 

@@ -42,5 +42,6 @@ set_false_path -from [get_clocks {pix_clk ring_clk}] -to [get_clocks tck]
 set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 
 estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/slew_sizing.tcl
 repair_timing_helper
 detailed_placement

@@ -101,7 +101,9 @@ unit-table:
 # command's results run beside it; the clock check, the views and the IR
 # maps read its parasitics and activity, so they follow it. The command's
 # SIGNOFF OPEN (every failure pending) does not fail the target. RECORD=1
-# has the command write its figures to runs/signoff.csv.
+# has the command write its figures to runs/signoff.csv. The figures that the
+# hand-off documents quote are only printed here, into figures.txt, and
+# make check-docs compares them.
 FINAL_TARGET ?= eco
 FINAL_NETLIST ?= $(ECO)/6_final.v
 SIGNOFF_LOGS := $(abspath $(BUILD))/checks/signoff
@@ -138,6 +140,21 @@ signoff:
 	for name in four-state scan-shift bist-netlist check-floorplan clock-check views ir-maps; do \
 	  verdict $$name $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo 1); \
 	done; \
+	python3 scripts/integration_figures.py $(BUILD) >$(SIGNOFF_LOGS)/figures.txt 2>&1 \
+	  && echo "figures of the documents in $(SIGNOFF_LOGS)/figures.txt" \
+	  || echo "figures of the documents not printed, see $(SIGNOFF_LOGS)/figures.txt"; \
 	echo; \
 	cat $(SIGNOFF_LOGS)/verdicts; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi
+
+# hand-off documents against a build folder
+
+# The documents can take a layout's figures only after its make signoff has
+# run, so this comparison is no part of make signoff. It runs on the release
+# build once the documents are committed, beside signoff run --release.
+DOCUMENTS ?= doc/integration.rst doc/floorplan.rst
+
+.PHONY: check-docs
+
+check-docs:
+	python3 scripts/integration_figures.py $(BUILD) $(addprefix --check ,$(DOCUMENTS))

@@ -93,3 +93,13 @@ sources.VSS = [["TopMetal1", 683.08, 1857.32], ["TopMetal1", 1383.08, 1857.32], 
 what = "unread_input"
 names = ["st_data[117]", "st_data[118]", "st_data[119]", "st_data[120]", "st_data[121]", "st_data[122]", "st_data[123]", "st_data[124]", "st_data[125]", "st_data[126]", "st_data[127]"]
 reason = "the state record's reserved bits 127:117, which the interface says the block ignores"
+
+# release 1.2: the clock tree 40% below release 1.1's 34.5 mW, and the total
+# lowered by that saving, from 163.3 mW with about 1.5 mW to spare
+[[goal]]
+figure = "clock_power_mw"
+max = 20.7
+
+[[goal]]
+figure = "power_mw"
+max = 151
