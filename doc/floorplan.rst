@@ -37,6 +37,18 @@ utilization, detailed placement            53.2% (925,714 um2 of cells)    ``ci`
 ``scripts/check_floorplan.py`` holds the placed design to 51 to 55% and
 to an aspect ratio within 0.005 of 1.5.
 
+The outline stays as fixed at RTL freeze for 53%, while the cells that
+fill it shrank. Each tie cell now serves up to eight pins within 30 um
+(eight rows) of its first load (``flow/tie_share.tcl``), and on the
+placement of run ``signoff_r9`` that left 1,777 of the 8,697 tie cells.
+The 6,920 cells taken out after global placement are 50,200 um2 of
+``sg13g2_tiehi`` and ``sg13g2_tielo`` (7.26 um2 each), about 1.0% of the
+core, so utilization after detailed placement is expected at about 52%,
+under the 53% of the outline and above the 51% floor. A reach of four
+rows found two loads a tie on average, because the reset-less
+flip-flops of one register sit among those of others. At eight rows a
+tie finds five, and its net stays under about 40 um from tie to load.
+
 Macro rows
 ----------
 
@@ -136,31 +148,58 @@ record pins are 0.76 um apart, 1.52 um on each layer.
 Power grid
 ----------
 
-=================  ===========  =====  =======================  ==========
-Layer              Direction    Width  Pitch                    Rail share
-=================  ===========  =====  =======================  ==========
-Metal1 rails       east-west    0.44   one a cell row
-Metal5 straps      east-west    2.4    30.24, VDD to VSS 15.12  7.9%
-TopMetal1 stripes  north-south  12.0   35, VDD to VSS 17.5      34%
-Metal5 macro grid  east-west    4.0    20, over each macro
-=================  ===========  =====  =======================  ==========
+==============================  ===========  =====  ===========================  ==========
+Layer                           Direction    Width  Pitch                        Rail share
+==============================  ===========  =====  ===========================  ==========
+Metal1 rails                    east-west    0.44   one a cell row
+Metal5 straps                   east-west    2.4    30.24, VDD to VSS 15.12      7.9%
+TopMetal1 stripes               north-south  12.0   35, VDD to VSS 17.5          34%
+Metal5 ring, north and south    east-west    3.4    VDD outside, VSS 1.8 inside
+TopMetal1 ring, east and west   north-south  3.4    VDD outside, VSS 1.8 inside
+Metal5 macro grid               east-west    4.0    20, over each macro          20%
+==============================  ===========  =====  ===========================  ==========
 
-Widths and pitches are in um. The rails reach TopMetal1 through via
-stacks cut to four columns, so that Metal2 to Metal4 keep most of their
-tracks under the stripes. The Metal5 straps form a grid of their own
-because they run parallel to the rails. That grid and the rails' stacks
-do not see each other, so each strap is centred between two rails, 5.5
-rows above the core's lower edge and then every four rows, VDD and VSS
-in turn, 0.38 um clear
-of the rails' via pads. A strap over a rail gave overlapping TopVia1
-arrays and Metal5 notches there (rules TV1.a, TV1.b and M5.b), and over
-a rail of the other net a supply short. The macro grid's straps reach
-out to the nearest TopMetal1 stripe of their net, over the rails beside
-the macro, so ``flow/via_trim.tcl`` takes out the rail stacks under them
-(56 stacks), and those rails keep the stacks 35 um apart. The macro grid is dense enough
+Widths and pitches are in um. The rails reach TopMetal1 through stacks
+of Via1 to Via4 and TopVia1 cut to eight columns, so that Metal2 to
+Metal4 keep most of their tracks under the stripes. A rail feeds its
+cells only through these stacks, so where cells crowd the local drop is
+set by the number of cuts, and eight columns replaced four for that
+reason (``runs/ir_virus.rst``).
+
+The Metal5 straps form a grid of their own because they run parallel to
+the rails. That grid and the rails' stacks do not see each other, so
+each strap is centred between two rails, 5.5 rows above the core's lower
+edge and then every four rows, VDD and VSS in turn, 0.38 um clear of the
+rails' via pads. A strap over a rail gave overlapping TopVia1 arrays and
+Metal5 notches there (rules TV1.a, TV1.b and M5.b), and over a rail of
+the other net a supply short. The straps' pitch of eight rows and the
+12 um stripes were the step taken from the first virus maps
+(``runs/ir_virus.rst``). TopMetal1 then covers 69% of the area, under
+the 70% of the kit's rule TM1.d.
+
+The ring stands in the die margin with VDD outside, Metal5 on the north
+and south sides and TopMetal1 on the east and west sides. North and
+south it is 2.3 um off the core, clear of the macro grids' 2 um halo,
+because pdngen cut a nearer inner ring at every macro of rows A and D.
+East and west it is 0.8 um off the core. It joins every stripe along the
+north and south edges. The pins there are on Metal2 and Metal4, and on
+Metal3 at the east and west edges, so the ring blocks none of them. In
+the layout of run ``signoff_r9`` the VSS ring has no TopMetal1 sides of
+its own, and its Metal5 sides end on the outermost VSS stripes, which
+close it.
+
+The macro grid runs across the Metal4 supply pins of each macro, and the
+core's stripes join it where they cross the macro. It is dense enough
 that every ``VDD!`` pin (38 um tall at the pin edge) is crossed by at
-least one strap. Nothing is drawn on TopMetal2, which belongs to the
-chip.
+least one strap. Where a stripe crosses a macro's edge, the macro's
+straps run over the whole stripe and so over the rails' stacks beside
+the macro, which they do not see. ``flow/via_trim.tcl`` takes out every
+rail stack under a Metal5 strap, and the rail keeps its stacks at the
+other stripes of its net. It also removes the Metal5 pads that pdngen
+leaves without a cut where a stripe overlaps a rail's end by less than
+eight columns need. In run ``signoff_r9`` it took out 141 stacks and 86
+pads, and the rails kept 12,355 stacks on VDD and 12,681 on VSS.
+Nothing is drawn on TopMetal2, which belongs to the chip.
 
 Each rail has five TopMetal1 landing pads, 20 um long at the die edge, on
 the stripe of its net nearest to 1/4, 1/2 and 3/4 of the north edge and
@@ -169,20 +208,75 @@ analysis is fed only there. ``make power-sources`` writes the pad centres
 into the ``[power]`` table of ``signoff/mozarkite_xic.toml``.
 
 The limit is 2% at 1.25 times the virus power, which is 1.6% (19 mV of
-1.2 V) at the virus power itself. The straps were sized with the
-following estimate. A virus power of 150 mW draws 125 mA a rail, 25 mA a
-pad. TopMetal1 at 34% a rail gives 0.063 ohm/sq north-south and Metal5
-at 7.9% a rail 1.30 ohm/sq east-west, so the grid acts as a sheet of
-sqrt(0.063 x 1.30) = 0.29 ohm/sq around each pad. Out to 900 um from a
-12 um pad this drops 25 mA x 0.29 / pi x ln(75) = 10 mV. Rails, vias
-and the macro grid add about 2 mV, so the estimate is 12 mV, 1.0% at
-the virus power and 1.25% at 1.25 times it. The east-west straps are the
-weak direction. The stripes cover 69% of the area with TopMetal1, under
-the 70% of the kit's rule TM1.d, and the straps' pitch of eight rows
-was the step taken from the first virus maps (``runs/ir_virus.rst``). The estimate takes a uniform
-sheet and ignores the macros. The signoff power-grid check measures the
-drop with the workload run's activity (see the README for the figures
-and the run that made them).
+1.2 V) at the virus power itself. The estimate below takes the sign-off
+power of run ``signoff_r9``, 163.3 mW, 136.0 mA a rail. The three north
+pads carry about 70% of it (``doc/integration.rst``, *Power*), about
+32 mA each. The kit's sheet and cut resistances give the grid the
+following values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Kit
+     - In the grid
+   * - TopMetal1 stripes, 34% a rail
+     - 0.021 ohm/sq
+     - 0.061 ohm/sq north-south
+   * - Metal5 straps, 7.9% a rail
+     - 0.103 ohm/sq
+     - 1.30 ohm/sq east-west
+   * - Metal5 macro grid, 20% a rail
+     - 0.103 ohm/sq
+     - 0.52 ohm/sq east-west, over the macros
+   * - Metal1 rail, 0.44 um
+     - 0.135 ohm/sq
+     - 0.31 ohm/um
+   * - Metal5 ring, 3.4 um
+     - 0.103 ohm/sq
+     - 0.030 ohm/um
+   * - Via stack, eight cuts a level
+     - 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1
+     - 4 x 20 / 8 + 4 / 8 = 10.5 ohm
+
+Around a pad the grid acts as a sheet of sqrt(0.061 x 1.30) = 0.28
+ohm/sq in the logic bands and sqrt(0.061 x 0.52) = 0.18 ohm/sq in rows A
+and D, whose macros cover 85% of the core's north and south edges. From
+a 12 um pad through the depth of row A (191 um) and on to 900 um, a
+north pad's current drops 32 mA / pi x (0.18 x ln(191/12) + 0.28 x
+ln(900/191)) = 9.5 mV.
+
+Shared by the stacks counted above, a rail's current is about 11 uA a
+stack, which drops 0.11 mV in its 10.5 ohm. The drop grows with the
+local current, so where the cells draw ten times the mean the stacks add
+about 1.1 mV, and with four columns (21 ohm) they added twice that.
+Between two stacks of its net, 35 um apart, a rail at the mean current
+drops 11 uA x 35 um x 0.31 ohm/um / 8 = 0.015 mV at the midpoint.
+
+In a uniform sheet the ring would change little, because at 0.030 ohm/um
+it spreads a pad's current along the edge over only about 0.18 / 0.030
+= 6 um, half the pad's width. It matters because each macro grid joins
+only the stripes over its own macro. Without the ring the stripes over a macro of row A or D meet
+those over the channel beside it only below the macro row, about 1.2 ohm
+away through two stripe legs of 191 um (0.33 ohm each) and the band's
+straps (1.5 ohm each across one stripe pitch). The ring joins them at
+the edge through 35 um of Metal5 (1.1 ohm), which about halves the
+resistance from the pads to the channel mouths, where the north port
+buffers sit.
+
+The estimate is 9.5 + 0.1 = 9.6 mV (0.80%) at the virus power and
+12.0 mV (1.0%) at 1.25 times, with about 1 mV more where cells crowd.
+Run ``signoff_r9`` measured less. Sign-off's IR check gives a worst
+drop of 6.61 mV (0.55%) on VDD and 6.17 mV (0.51%) on VSS, 1.27 and
+1.30 mV above the mean drop, and the own maps at 1.25 times give 0.696%
+(8.36 mV) on VDD and 0.645% (7.74 mV) on VSS. The estimate is about
+1.45 times sign-off's worst drop. About half of the difference is the
+load, which the estimate carries out to 900 um in full although it is
+spread over the area (32 mA x 0.28 / (2 pi) = 1.4 mV), and the estimate
+is kept as a bound. Sign-off's worst point on VDD lies at the state
+read's repeaters above row B (``runs/ir_virus.rst``), and its excess over
+the mean is what the stack term gives at about ten times the mean
+current.
 
 Clocks
 ------
@@ -213,19 +307,20 @@ least 0.4 ns of the skew limit for the spread of the flip-flops. In scan
 shift ``tck`` also crosses from the south pins to the ``pix_clk`` root,
 and its insertion is held to the same 3.0 ns.
 
-The tree is built by the flow's tree step (``CTS_CLUSTER_SIZE`` 8,
-``CTS_BUF_DISTANCE`` 300 um) below root buffers that
+The tree is built by the flow's tree step below root buffers that
 ``flow/clock_roots.tcl`` places in the west gap, one for each band and
-one for the clock gates. Three scripts follow it. ``flow/clock_fanout.tcl``
+one for the clock gates. Four scripts follow it. ``flow/clock_fanout.tcl``
 splits every driver in the tree with more than eight loads into groups of
 eight behind one more buffer, because the tree step drives the small
 trees of the TAP and of a lag removal clock gate from one buffer with 16
-loads. ``flow/clock_balance.tcl`` levels the two band branches and the
-gates' branch of ``pix_clk``, and in scan shift the TAP's registers and
-the ring tree against the pixel tree, by chains of buffers at their
-roots. ``make clock-check`` measures insertion and skew of each clock in
-both modes at both corners, and the offset of the macro clock pins (see
-the README for the figures and their run).
+loads. ``flow/clock_sizing.tcl`` swaps a buffer up where its load exceeds
+what its size drives at about 110 ps. ``flow/clock_balance.tcl`` levels
+the two band branches and the gates' branch of ``pix_clk``, and in scan
+shift the TAP's registers and the ring tree against the pixel tree, by
+chains of buffers at their roots, and then delays each band's macro
+branch to a lead of about 0.1 ns. ``make clock-check`` measures insertion
+and skew of each clock in both modes at both corners, and the offset of
+the macro clock pins (see the README for the figures and their run).
 
 Hold is repaired by the flow after the tree with both modes timed at
 once, ``test_mode`` free and ``tck`` exclusive to the functional clocks.
@@ -236,6 +331,65 @@ each sign-off mode in a session of its own, and only where it misses.
 The flow adds the ``shift`` port budgets on ``tck`` to its own
 constraints so that hold repair on a port sees the functional setup paths
 behind it.
+
+Clock tree sizing
+-----------------
+
+Each level of the tree is sized to its load. The bar is 150 ps of slew at
+the clock pins at the typical corner, and the sizes aim at about 110 ps
+so that the extracted wire still fits. The figures below are the loads of
+the tree built on the placement of run ``signoff_r9``
+(``runs/clock_tree_sizing.rst``).
+
+======================  ===============================  ==========  =================  =============
+Level                   Load                             Mean, p90   Cell               Slew, typical
+======================  ===============================  ==========  =================  =============
+leaf                    up to 8 flip-flops within 50 um  41, 46 fF   ``sg13g2_buf_4``   about 60 ps
+trunk                   300 um segment and its branches  60, 101 fF  ``sg13g2_buf_8``   50 to 70 ps
+macro leaf              2 to 4 macros, up to 900 um      110-170 fF  ``sg13g2_buf_8``   about 100 ps
+root, pin and repeater  trunks from the pins, 8 cells    107-181 fF  ``sg13g2_buf_16``  about 60 ps
+delay chains            one buffer                       4 fF        ``sg13g2_buf_4``   --
+======================  ===============================  ==========  =================  =============
+
+A leaf drives eight clock pins of 2.9 fF and about 15 fF of wire. A
+``sg13g2_buf_4`` takes 3.7 fF at its input against 17 fF for a
+``sg13g2_buf_16``. Its output slew rises by about 0.9 ps for each fF, so it
+serves up to 90 fF within 110 ps, and a ``sg13g2_buf_8`` up to 180 fF.
+``flow/clock_sizing.tcl`` applies these two bounds after the tree step.
+The macro leaves exceed the first, because the macros of a row stand
+885 um apart, and become ``sg13g2_buf_8``.
+
+The cluster size stays at eight, the kit's fanout limit, since a smaller
+cluster only adds leaves. The distance of 300 um between buffers also
+stays: a ``sg13g2_buf_8`` drives such a segment at 50 to 70 ps, and
+longer segments would need ``sg13g2_buf_16`` on the trunk again. The
+eight root, pin and repeater buffers of ``flow/clock_roots.tcl`` stay
+``sg13g2_buf_16``,
+because they drive the trunks from the pins (about 1,000 um) and the
+roots of whole bands, and together draw about 0.2 mW. The TAP and ring
+delay chains keep ``sg13g2_buf_4``, whose stage of about 0.12 ns at the
+slow corner is the step by which they are trimmed.
+
+Smaller cells are slower at the slow corner. A ``sg13g2_buf_4`` leaf at
+41 fF takes about 0.25 ns against 0.18 ns for a ``sg13g2_buf_16``, so the
+insertion delay at the tree stage rose from 2.67 to 2.71 ns for
+``pix_clk`` and from 2.94 to 3.00 ns for ``tck`` in shift, both at the
+slow corner with placement parasitics. Run ``signoff_r9`` measured
+2.345 ns at sign-off for the estimate's 2.94 ns, so the 3.0 ns limit
+holds with room. The register tree grew slower than the tree step's own
+model of it, which left the macros 0.22 ns ahead of the flip-flops, so
+``flow/clock_balance.tcl`` now delays the macro branches to a lead of
+about 0.1 ns, the middle of the plan's 0.2 ns.
+
+``make clock-power`` estimates the tree's power at the typical corner
+with the clocks' own activity, on the database of the tree or
+global-route stage. It gave 22.9 mW for the all-``sg13g2_buf_16`` tree
+of run ``signoff_r9`` and 11.2 mW for the sized tree on the same
+placement, with the buffers' internal power down from 14.7 to 4.8 mW and
+the clock nets' switching power from 8.1 to 6.3 mW, since each buffer's
+input is a load of the level above. Sign-off's ``clock_power_mw`` over
+the virus window was 34.5 mW for the first, 1.5 times the estimate, which
+projects about 17 mW for the second against the target of 20.7 mW.
 
 Macro budgets
 -------------

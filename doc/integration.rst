@@ -9,14 +9,16 @@ corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
 SRAM model at -55 C) in two modes, ``func`` and ``shift``, and its views
 are also written at the typical corner (1.20 V, 25 C).
 
-Unless a figure names another run, the figures below come from the
-signed-off layout, run ``signoff_r4`` of commit 246376b, and were printed
-from its build folder by ``scripts/integration_figures.py``.
+The notes describe release 1.1, the layout of run ``signoff_r9`` of
+commit 476660f. Unless a figure names another run, it comes from that
+run and was printed from its build folder by
+``scripts/integration_figures.py``. ``make check-docs`` compares every
+figure here with a build folder.
 
 Outline and pins
 ----------------
 
-The die is 2,800.98 x 1,867.32 um, long side north (run ``outline``).
+The die is 2,800.98 x 1,867.32 um, long side north.
 The pins are on Metal2 to Metal4 and are spread evenly over their spans.
 
 =====  ============================================  ======================  ==============
@@ -78,13 +80,17 @@ The checks are the following:
   top's ports, and the supply pins lie on TopMetal1 alone;
 * after the SPEF is read, every net with a load carries parasitics. A
   driver whose net has no other pin has no wire to extract and is listed
-  instead (325 dummy clock loads and the 11 unread inputs
-  ``st_data[127:117]`` in run ``signoff_r4``). The clock buffers that
+  instead (289 dummy clock loads and the 11 unread inputs
+  ``st_data[127:117]`` in run ``signoff_r9``). The clock buffers that
   the tree adds under kept modules, and their nets, are renamed without
-  '/' (210 each), because a '/' inside a flat name would not match the
+  '/' (211 each), because a '/' inside a flat name would not match the
   names in the SPEF;
 * every model is timed against the block at its corner and mode (see
   *Timing models*).
+
+In run ``signoff_r9`` the checks found 19 views and 308 abstract pins
+equal to the ports (2 of them supplies on TopMetal1), and 6 models
+within 20 ps of the block at every port.
 
 Timing models
 -------------
@@ -99,9 +105,10 @@ without driving cells and derates, and must agree within 20 ps. The
 model's arcs are computed from the same netlist, parasitics and
 constraints, and its only approximation is the output driver's load
 table, which it interpolates at the chip's load. That residual was
-5 ps at most in run ``signoff_r4``. 20 ps is three times the residual and
-less than half the 50 ps hold uncertainty, so a wrong arc is caught
-before it could use up the margin that the constraints keep for hold.
+7 ps at most in run ``signoff_r9``. 20 ps is about three times the
+residual and less than half the 50 ps hold uncertainty, so a wrong arc is
+caught before it could use up the margin that the constraints keep for
+hold.
 
 Two quantities are not held to 20 ps. The model has one clock-to-output
 table, the late one, so its early clock-to-output reads late by the
@@ -116,17 +123,17 @@ hand-off SDC (with its driving cells and derates) it reads optimistic
 against the block. The chip must keep the following margins on paths
 that it times against the model, or keep to the port budgets, which the
 block's own sign-off meets with derate. Values are in ns, the worst over
-all ports, and come from ``make views`` in run ``signoff_r4``.
+all ports, and come from ``make views`` in run ``signoff_r9``.
 
 ======================  =====  =====  ===============  =====================  ===========================
 Corner and mode         Setup  Hold   Clock-to-output  Early clock-to-output  Early, constraints as written
 ======================  =====  =====  ===============  =====================  ===========================
-slow, ``func``          0.286  0.220  0.062            0.057                  0.087
-slow, ``shift``         0.412  0.227  0.038            0.066                  0.097
-typical, ``func``       0.176  0.133  0.033            0.045                  0.062
-typical, ``shift``      0.247  0.138  0.023            0.054                  0.071
-fast, ``func``          0.117  0.085  0.014            0.040                  0.049
-fast, ``shift``         0.152  0.088  0.014            0.047                  0.056
+slow, ``func``          0.285  0.228  0.055            0.052                  0.082
+slow, ``shift``         0.404  0.253  0.042            0.065                  0.097
+typical, ``func``       0.175  0.137  0.029            0.044                  0.060
+typical, ``shift``      0.242  0.158  0.026            0.053                  0.071
+fast, ``func``          0.113  0.086  0.015            0.042                  0.050
+fast, ``shift``         0.149  0.105  0.015            0.049                  0.058
 ======================  =====  =====  ===============  =====================  ===========================
 
 The last column is the early clock-to-output under the constraints the
@@ -229,14 +236,14 @@ in the same way.
 Corner   ``pix_clk`` mean (ns)   ``pix_clk`` range (ns)  ``ring_clk`` mean  ``tck`` mean, ``func``
                                                                             and ``shift``
 =======  ======================  ======================  =================  ======================
-slow     2.078                   1.875 to 2.252          1.313              2.207, 2.207
-typical  1.348                   1.213 to 1.454          0.839              1.361, 1.444
-fast     0.934                   0.831 to 1.003          0.566              0.919, 1.008
+slow     1.992                   1.775 to 2.130          1.307              2.190, 2.146
+typical  1.294                   1.148 to 1.387          0.833              1.357, 1.411
+fast     0.899                   0.792 to 0.973          0.561              0.920, 0.990
 =======  ======================  ======================  =================  ======================
 
 The mean is the midpoint of the early and late arrival at each
 flip-flop, averaged over the flip-flops with the macros left out, as the
-sessions of ``make views`` print it in run ``signoff_r4``. The range is
+sessions of ``make views`` print it in run ``signoff_r9``. The range is
 the earliest and latest arrival at a register without derate, from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
 models. The limit is 3.0 ns
@@ -282,9 +289,9 @@ multiplexers at the ``pix_clk`` and ``ring_clk`` roots select ``tck``,
 the reset synchronizers are bypassed and the scan ports are ungated.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` at the 25 MHz of ``tck``. The chains are stitched in
-placement order, and in run ``signoff_r4`` each holds 1,015 flip-flops
-(8,120 in all, ``make scan-shift``), so a full load takes 1,015 shift
-clocks.
+placement order, and in run ``signoff_r9`` each of the eight chains
+holds 1,015 flip-flops, 8,120 in all (``make scan-shift``), so a full
+load takes 1,015 shift clocks.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 
@@ -308,7 +315,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 ``tdo`` is launched on the rising edge of ``tck``, and the chip's TAP
 chain must retime it to the falling edge at its own pin. A BIST run uses
 ``pix_clk``, which must be running, and halts the pixel path until it
-ends. On the netlist of run ``signoff_r4`` a run ends after 46.2 us with
+ends. On the netlist of run ``signoff_r9`` a run ends after 46.2 us with
 every fail bit low (``make bist-netlist``).
 
 Power
@@ -321,8 +328,8 @@ edge, and the two pads of a pair are 5.5 um apart. Three lie on the north edge o
 and 2/3. The centres are the points of ``[power]`` in
 ``signoff/mozarkite_xic.toml`` (``make power-sources``).
 
-The currents are those of the sign-off IR analysis of run ``signoff_r4``
-at the virus power of 164.6 mW (137.2 mA a rail at 1.2 V), taken over the
+The currents are those of the sign-off IR analysis of run ``signoff_r9``
+at the virus power of 163.3 mW (136.0 mA a rail at 1.20 V), taken over the
 virus window of the workload run. Each is the sum
 of the solver's branch currents that leave the pad, and the five sum to
 the rail's current. The drop is linear in the load, so at 1.25 times the
@@ -331,27 +338,27 @@ virus power each current is 1.25 times as large.
 ====  ======  ========  ========  ===========  ==============
 Rail  Edge    x (um)    y (um)    Current, mA  At 1.25 x, mA
 ====  ======  ========  ========  ===========  ==============
-VDD   north   700.58    1,857.32  31.6         39.5
-VDD   north   1,400.58  1,857.32  32.5         40.6
-VDD   north   2,100.58  1,857.32  30.0         37.5
-VDD   south   945.58    10.00     21.9         27.3
-VDD   south   1,855.58  10.00     21.1         26.4
-VSS   north   683.08    1,857.32  34.2         42.8
-VSS   north   1,383.08  1,857.32  35.1         43.9
-VSS   north   2,118.08  1,857.32  32.3         40.4
-VSS   south   928.08    10.00     17.9         22.4
-VSS   south   1,873.08  10.00     17.5         21.9
+VDD   north   700.58    1,857.32  31.4         39.2
+VDD   north   1,400.58  1,857.32  32.4         40.5
+VDD   north   2,100.58  1,857.32  30.0         37.6
+VDD   south   945.58    10.00     21.4         26.7
+VDD   south   1,855.58  10.00     20.8         26.0
+VSS   north   683.08    1,857.32  32.8         41.0
+VSS   north   1,383.08  1,857.32  34.3         42.9
+VSS   north   2,118.08  1,857.32  31.0         38.8
+VSS   south   928.08    10.00     19.2         24.0
+VSS   south   1,873.08  10.00     18.6         23.3
 ====  ======  ========  ========  ===========  ==============
 
-The north pads carry 69% of VDD and 74% of VSS, because three of the
+The north pads carry 69% of VDD and 72% of VSS, because three of the
 five pads are there and band N holds the lag multipliers.
 
 The static IR limit is 2% at 1.25 times the virus power, which the block
 checks as 1.6% at the virus power, fed only at its pads. Because the
 drops of the levels add, the chip must count the block's drop in its
-own budget. The block's drop in run ``signoff_r4`` was 0.90% (VDD) and
-0.97% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
-chip budget leaves 1.03% for the chip's straps and taps down to the pads.
+own budget. The block's drop in run ``signoff_r9`` was 0.696% (VDD) and
+0.645% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
+chip budget leaves 1.30% for the chip's straps and taps down to the pads.
 
 TopMetal2 belongs to the chip, and the block has no TopMetal2 shape
 (``scripts/check_floorplan.py`` fails on one). The chip's straps over the
@@ -359,7 +366,7 @@ block must keep the kit's rule TM2.bR, in straps and rings alike: two
 TopMetal2 lines must be 5 um apart where one of them is wider than 5 um
 and they run side by side for more than 50 um. Two straps that come down
 side by side onto a VDD and VSS pad pair, each no wider than its pad,
-keep the 5.5 um between the pads. The block cannot measure the rule, so
+keep the gap between the pads. The block cannot measure the rule, so
 the chip's own check must cover its straps over the block.
 
 Estimates

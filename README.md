@@ -156,4 +156,7 @@ result is rebuilt from the committed files.
 `doc/floorplan.rst`, `doc/integration.rst`, `doc/verification.rst`,
 `doc/interface.rst` (ports, registers, transfers), `doc/structure.rst`
 (modules), `doc/design_review.rst`, `doc/model.rst`, and the run records
-in `runs/`.
+in `runs/`. `doc/integration.rst` and `doc/floorplan.rst` describe the
+layout of release 1.1 (run `signoff_r9`), and `make check-docs BUILD=...`
+compares the run figures that they quote with a build folder
+(`runs/docs_check.rst`).
