@@ -36,3 +36,5 @@ foreach pass {1 2} {
   }
   puts "slew sizing pass $pass: $swapped drivers over $slew_target ns swapped"
 }
+
+estimate_parasitics -placement
