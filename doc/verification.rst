@@ -208,7 +208,9 @@ drop, DRC and LVS. The RTL checks are recorded in
 ``runs/verification.rst`` and the full runs on the routed block in
 ``runs/route_first.rst``, ``runs/signoff_second.rst`` and, for the layout
 of the frozen RTL, ``runs/route_second.rst``. Every failing item stands
-in ``signoff/pending`` with its figure.
+in ``tb/pending`` with its figure. That is the one list of open items,
+since the testbench and its list are locked for changes of the released
+layout.
 
 Own checks
 ----------

@@ -48,7 +48,7 @@ checks passed and the record compared (run `release_1_1`,
 `runs/release_1_1.rst`). Release 1.0 was the earlier layout of commit
 246376b (run `signoff_r4`, `runs/release_1_0.rst`).
 
-One item stays open in `signoff/pending`: the virus IR hot spots. They
+One item stays open in `tb/pending` (until release 1.1 `signoff/pending`): the virus IR hot spots. They
 were lowered but not cleared after three attempts (`runs/ir_virus.rst`).
 Sign-off's worst drop is 6.61 mV on VDD and 6.17 mV on VSS (8.63 and
 9.30 mV on the layout of `signoff_r4`), 1.27 and 1.30 mV above the mean
