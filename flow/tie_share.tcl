@@ -96,3 +96,4 @@ foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   }
 }
 puts "tie cells: $before shared as $after"
+global_connect
