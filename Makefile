@@ -196,4 +196,5 @@ clock-check:
 	ODB=$(or $(ODB),$(CLOCK_ODB)) SPEF=$(or $(SPEF),$(CLOCK_SPEF)) openroad -no_init -threads 2 -exit scripts/clock_tree.tcl
 include mk/handoff.mk
 include mk/ir.mk
+include mk/glitch.mk
 include mk/power.mk
