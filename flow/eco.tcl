@@ -119,6 +119,25 @@ foreach name [overloaded_drivers] {
   lappend swaps $inst [dict get $larger $master]
 }
 
+# A driver at its largest size that still leaves a pin over its slew limit
+# drives a wire that no buffer can break, such as wire21212 of run
+# signoff_r10, 400 um across macro rows B and C to A_BIST_MEN of
+# u_state_lo_1 (0.391 ns against 0.38 ns at the fast corner). Such a pin
+# gets a buffer of its own, placed at the pin and legalized beside it.
+set isolated {}
+foreach name [violations -max_slew] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} { set pin [get_pins -quiet $name] }
+  if {![llength $pin]} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {[string match sg13g2_buf_* $master] && ![dict exists $larger $master]} {
+    puts "eco: [get_full_name $pin] gets a buffer of its own (driver $master)"
+    lappend isolated $pin
+  }
+}
+
 # Hold is repaired to 0.06 ns, since the routed result read up to 52 ps
 # below the repair's own figure, and the block is handed off with at least
 # 0.01 ns. A mode whose hold slack is 0.03 ns or more and that has no
@@ -133,7 +152,7 @@ set setup_margin 0.2
 set setup_floor 0.15
 set setup_short [expr {[sta::worst_slack_cmd max] * 1e9 < $setup_floor}]
 
-if {[llength $swaps] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
+if {[llength $swaps] == 0 && [llength $isolated] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
   puts "eco: nothing to change"
   file copy -force $::env(ODB) $::env(OUT)
   exit
@@ -148,6 +167,14 @@ eco_open
 foreach {inst master} $swaps {
   puts "eco: [$inst getName] [[$inst getMaster] getName] to $master"
   $inst swapMaster [[ord::get_db] findMaster $master]
+}
+set count 0
+foreach pin $isolated {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_buffer_$count -net_name slew_net_$count
+  incr count
 }
 
 # No repair_design here: it rebuilt the BIST bus for fanout on nets that
