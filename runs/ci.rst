@@ -104,3 +104,18 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        early 91 s, floorplan 4 s)
      - 10.5 min, at a lower priority (``nice -n 10``) beside the release
        run ``release_1_1``
+   * - 085fde2
+     - ``SIGNOFF ERROR: there are two lists of open items, tb/pending and
+       signoff/pending; keep one`` in the bench step; the run was stopped.
+       The open items moved to ``tb/pending`` (b912693)
+     - under 1 min
+   * - b912693
+     - ``ci: 4 passed, 1 failed``: the flow step's placement checks failed
+       3,554 supply pins of the 1,777 shared tie cells (``FAIL tie_hi_1734/VDD
+       is not on a POWER net``), which the tie step had not joined to the
+       supplies; fixed in a48cf68
+     - 10.0 min, ``nice -n 10`` beside run ``signoff_r10``'s first start
+   * - a48cf68
+     - ``ci: 5 passed, 0 failed`` (bench 189 s, model 5 s, flow 340 s,
+       early 93 s, floorplan 3 s)
+     - 10.5 min, ``nice -n 10`` beside run ``signoff_r10``

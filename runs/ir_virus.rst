@@ -348,3 +348,35 @@ drop meets both limits with margin: 0.55% against 1.6% at sign-off, and
 0.70% against 2% at 1.25 times in the own maps. Timing, the 3.0 ns
 insertion cap (2.345 ns), routing of the north bus on Metal5 (0 routing
 violations) and utilization (55.4% routed) hold on that layout.
+
+Release 1.2 candidate (signoff_r10)
+-----------------------------------
+
+Run ``signoff_r10`` redrew the virus maps on the layout with the sized
+clock tree and the shared tie cells (``doc/images/ir_r10_VDD.png``,
+``doc/images/ir_r10_VSS.png``, made by ``make ir-maps`` in that run). The
+power over the window fell to 145.7 mW. The item is judged as before, by
+whether the hot tiles still stand above the tiles north and south of them
+(``scripts/ir_hotspots.py --around`` on the own maps at 1.0 times, mV)::
+
+   signoff_r10, VDD, around (900, 1150)    signoff_r10, VSS, around (900, 1800)
+      5.46   5.53   5.41                       -   5.06   5.03
+      5.57   6.18   5.79                       -   5.82   5.81
+      5.32   5.54   5.58                       -   4.89   4.89
+
+==========================================  ==================  ==================
+Figure                                      ``signoff_r9``      ``signoff_r10``
+==========================================  ==================  ==================
+Sign-off worst drop                         6.61 mV (0.55%)     6.12 mV (0.51%)
+Own maps, VDD worst at 1.0 and 1.25 times   6.69, 8.36 mV       6.18, 7.72 mV
+Own maps, VSS worst at 1.0 and 1.25 times   6.19, 7.74 mV       5.82, 7.27 mV
+Repeater tile (900, 1150), power            1.23 mW, 30 x mean  1.18 mW, 41 x mean
+Repeater tile above north and south, VDD    0.56 to 0.62 mV     0.64 to 0.65 mV
+North mouth (900, 1800) above N and S, VSS  0.61 to 0.75 mV     0.76 to 0.93 mV
+==========================================  ==================  ==================
+
+Every drop is lower, by the 17.5 mW that the clock tree saved, but the
+two hot spots stand out as much as before, or a little more, because
+the mean fell while the repeaters of the state read and the north port
+buffers did not change. The item therefore stays open with these
+figures. Spreading those repeaters is still the change not tried.

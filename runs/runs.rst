@@ -371,3 +371,28 @@ both over the core.
      - 0 markers outside the macros
      - 1.038 mm2
      - 
+   * - ``clock_tree_sizing``
+     - three tree stages on the placement of ``signoff_r9``, 40273d9's
+       settings (``runs/clock_tree_sizing.rst``)
+     - tree stage; clock power estimate 22.9 mW (all ``sg13g2_buf_16``) to
+       11.2 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff_r10``
+     - ``make signoff NUM_CORES=12`` from a clean clone of a48cf68
+       (``runs/signoff_r10.rst``)
+     - SIGNOFF FAIL, 28 passed, on one macro pin's slew at the fast corner
+       (0.391 ns against 0.38 ns); every own check passed; clock power
+       17.5 mW, power 145.7 mW, 52,255 placed cells
+     - +0.153 ns func slow (extracted)
+     - 0 (setup)
+     - +0.038 ns fast
+     - 0 (global route)
+     - 0 markers outside the macros
+     - 0.945 mm2
+     - 53.5% routed

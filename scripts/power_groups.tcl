@@ -89,8 +89,9 @@ if {![llength $ports]} { fail "$::env(SDC) defines no clock on a port" }
 # clock network
 # The tree is walked from the clock ports through buffers, inverters,
 # clock gates and the clock multiplexers down to the clock pins of
-# registers and macros. A clock net that reaches any other pin stops the
-# run, since that cell's power could not be placed in a group.
+# registers and macros. A clock net that reaches any other pin, antenna
+# diodes aside, stops the run, since that cell's power could not be placed
+# in a group.
 set clock_nets {}
 set clock_cells {}
 set pending {}
@@ -114,6 +115,9 @@ while {[llength $pending]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
+    } elseif {$kind eq "physical"} {
+      # antenna diodes on clock nets draw nothing of their own
+      continue
     } elseif {!($kind in {register macro} && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
       fail "clock net [$net getName] reaches [$inst getName]/$pin ([[$inst getMaster] getName])"
     }
