@@ -14,66 +14,111 @@ scan.
 
 ![routed layout](doc/images/layout.png)
 
-*Routed block after `make eco` in run `signoff_r9` (runs/runs.rst): the
-twelve macros in four rows with the two logic bands between them, cells
-coloured by unit and fill in grey (made by `make layout-image`,
-`scripts/placement_image.py`).*
+*Routed block after `make eco` in run `signoff_r9`, release 1.1
+(runs/runs.rst): the twelve macros in four rows with the two logic bands
+between them, cells coloured by unit and fill in grey (made by `make
+layout-image`, `scripts/placement_image.py`). The release 1.2 candidate
+of run `signoff_r10` is `doc/images/layout_r10.png`.*
 
 ## Status
 
-The block is **signed off** on the layout of commit 476660f. Run
+Figures in this section come from commit f74c40c's records unless a line
+names another commit.
+
+**Release 1.1 is the signed-off layout**, that of commit 476660f. Run
 `signoff_r9` was one `make signoff NUM_CORES=12 RECORD=1` from a clean
 clone of that commit with an empty build folder. It gave **SIGNOFF PASS**
 (29 checks passed; frozen, rebuilt, levels, faults and record not
-applicable, record because the run wrote its figures to
-`runs/signoff.csv`), and every own check passed: four-state, scan shift
-through 8 chains of 1,015 flip-flops, BIST from the TAP on the routed
-netlist with the stuck bit caught, floorplan check, clock check, hand-off
-views and IR maps (`runs/signoff_r9.rst`). That layout has the second
-power grid (Metal1 to TopMetal1 stacks of eight via columns, a Metal5 and
-TopMetal1 ring in the die margin), the trimmed test-clock chains, hold
-repaired to a margin, the power window at the virus load, and the eco
-stage's antenna step and capacitance margin.
+applicable), and every own check passed: four-state, scan shift through 8
+chains of 1,015 flip-flops, BIST from the TAP on the routed netlist with
+the stuck bit caught, floorplan check, clock check, hand-off views and IR
+maps (`runs/signoff_r9.rst`). `signoff run signoff/mozarkite_xic.toml
+--release` on the same build folder, with the checkout at commit 38ac269
+(476660f plus records), gave SIGNOFF PASS with 30 checks passed and the
+record compared (run `release_1_1`, `runs/release_1_1.rst`). Commit
+476660f still builds that layout, and 38ac269 holds its record. Release
+1.0 was the layout of commit 246376b (run `signoff_r4`,
+`runs/release_1_0.rst`).
 
-Hand-off margins beyond sign-off are met on that layout: setup in `func`
-at the slow corner is +0.218 ns (+0.15 ns asked for), and hold is
-+0.065 ns at the fast corner in both modes (+0.010 ns asked for).
+**Release 1.2 is not signed off yet.** Its flow recovers clock-tree power
+and tie-cell area at the same outline, RTL and targets: the tree is sized
+by level (`sg13g2_buf_4` leaves, `sg13g2_buf_8` trunks), each tie cell
+serves up to eight pins within 30 um, data drivers over 0.75 ns at the
+slow corner are swapped up ahead of timing repair, and the goals
+`clock_power_mw` at most 20.7 and `power_mw` at most 151 stand in
+`signoff/mozarkite_xic.toml`. Its first full run, `signoff_r10` (clean
+`make signoff NUM_CORES=12 RECORD=1` of commit a48cf68, 210 minutes),
+gave **SIGNOFF FAIL** with 28 checks passed, on one macro pin's slew at
+the fast corner (`A_BIST_MEN` of `u_state_lo_1`, 0.391 ns against
+0.38 ns, behind a `sg13g2_buf_16` whose wire crosses 400 um of macro
+rows). Every other check, the goals and every own check passed
+(`runs/signoff_r10.rst`). The eco stage now gives such a pin a buffer of
+its own (commit 55419b4); run `eco_trial_r10` tries it on a copy of that
+run's routed database (see below). A clean run of that commit and the
+release run are the next steps.
 
-**Release 1.1** is that layout. After `signoff_r9`, `signoff run
-signoff/mozarkite_xic.toml --release` on the same build folder, with the
-checkout at commit 38ac269 (476660f plus records, an option of
-`scripts/ir_hotspots.py`, the run's
-`runs/signoff.csv` and `signoff/pending`), gave SIGNOFF PASS with 30
-checks passed and the record compared (run `release_1_1`,
-`runs/release_1_1.rst`). Release 1.0 was the earlier layout of commit
-246376b (run `signoff_r4`, `runs/release_1_0.rst`).
+| Figure | Release 1.1 (`signoff_r9`) | Candidate (`signoff_r10`) |
+|---|---|---|
+| `power_mw` over the virus window | 163.3 mW | 145.7 mW (goal at most 151) |
+| `clock_power_mw` | 34.5 mW | 17.5 mW (goal at most 20.7) |
+| Clock buffers, clock nets (`runs/power_groups_r10.rst`) | 22.43, 12.10 mW | 7.83, 9.65 mW |
+| Placed cells | 59,228 | 52,255 (6,973 fewer) |
+| Tie cells | 8,697 | 1,777 |
+| Standard-cell area | 1.038 mm2 | 0.945 mm2 |
+| Utilization, detailed placement and routed | 53.2%, 55.4% | 52.2%, 53.5% (rule 53%, floor 51%) |
+| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.153 ns |
+| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.038 ns |
+| Clock insertion, skew (own clock check) | 2.345, 0.298 ns | 2.579, 0.429 ns |
+| Macro clock pins against the flip-flops | -0.080 to +0.035 ns | -0.163 to +0.054 ns |
+| Clock slew, typical | 61.8 ps | 74.5 ps |
+| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
+| Glitch share, estimate (`runs/glitch_power_r9.rst`) | 3.5% of total | see `runs/glitch_power_r10.rst` |
 
-One item stays open in `tb/pending` (until release 1.1 `signoff/pending`): the virus IR hot spots. They
-were lowered but not cleared after three attempts (`runs/ir_virus.rst`).
-Sign-off's worst drop is 6.61 mV on VDD and 6.17 mV on VSS (8.63 and
-9.30 mV on the layout of `signoff_r4`), 1.27 and 1.30 mV above the mean
-drop (2.39 and 2.74 mV before), and the drop meets its limits with margin
-(0.55% against 1.6%; own maps 0.70% and 0.65% at 1.25 times the virus
-power, against 2%). The state read repeaters above row B still draw 30
-times the mean power in one 50 um tile, and that tile and the north port
-buffers at the west channel's mouth stand 0.3 to 0.75 mV above the tiles
-north and south of them (about twice that before). Spreading those
-repeaters is the change not yet tried.
+`doc/integration.rst` and the *Power grid* section of `doc/floorplan.rst`
+describe release 1.1 (run `signoff_r9`), and `make check-docs` passes on
+that run's build folder. The outline, clock and
+tie-cell parts of `doc/floorplan.rst` describe the release 1.2 flow.
 
-Earlier full runs of the second grid failed, each on a cause now fixed
-(`runs/signoff_r6.rst`, `runs/signoff_r8.rst`): antenna violations of
-long Metal2 nets in `make eco` (`signoff_r5`), one pin at 300.1 fF
-against 300 fF (`signoff_r6`), and two nets split in the extraction at
-the vias of their wire diodes (`signoff_r8`).
+One item stays open in `tb/pending` (until release 1.1
+`signoff/pending`): the virus IR hot spots. They were lowered but not
+cleared after three attempts (`runs/ir_virus.rst`). On the layout of
+`signoff_r10` the state read repeaters above row B (one 50 um tile at 41
+times the mean power) stand 0.64 to 0.65 mV above the tiles north and
+south of them on VDD, and the north port buffers of the west channel's
+mouth 0.76 to 0.93 mV on VSS, while the drop meets its limits with margin
+(0.51% against 1.6%; own maps 0.64% and 0.61% at 1.25 times, against
+2%). Spreading those repeaters is the change not yet tried.
 
-CI (`.ci/run`) passed from a clean clone of commit 38ac269 with an empty
-HOME: 5 steps in 10.5 minutes, beside the release run (`runs/ci.rst`).
-CI does not run the clock tree or any stage after it.
+Other open or weak points:
+
+* the setup margin of `signoff_r10` is 3 ps over the hand-off's +0.15 ns,
+  on a path in `u_motion_detect`; a rerun may land on either side;
+* the clock check on the global-route database, with placement
+  parasitics, read 3.059 ns of insertion and one macro 0.214 ns early for
+  the tree of `signoff_r10`, over the limits, where the extracted figures
+  are 2.579 ns and 0.163 ns; the estimate is pessimistic by about 0.5 ns
+  on both trees;
+* the launch-clock lateness of the lag settings registers through their
+  clock gate was not measured again on the new tree;
+* glitch power is left out of sign-off's power figure (its activity has no
+  cell delays); the own timed simulation estimates it.
+
+Fanout: in the eco stage OpenSTA counted up to 14 loads on
+`u_mbist/place19476/X` against the kit's 8, where sign-off counts 5. The
+other nine are antenna diodes, whose input OpenSTA counts as fanout and
+sign-off does not (`runs/fanout_count.rst`). The eco stage now counts
+fanout without them.
+
+CI (`.ci/run`) passed from a clean clone of commit a48cf68 with an empty
+HOME: 5 steps in 10.5 minutes (`runs/ci.rst`). CI does not run the clock
+tree or any stage after it.
 
 ## Targets and results
 
 Figures come from run `signoff_r9` (`runs/signoff_r9.rst`, commit
-476660f) unless the row names another run. Each run is recorded in `runs/`.
+476660f), the layout of release 1.1, unless the row names another run.
+The table above gives the release 1.2 candidate beside them. Each run is
+recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -104,19 +149,10 @@ Figures come from run `signoff_r9` (`runs/signoff_r9.rst`, commit
 The cell count is well above the planned 31,000. With two lag terms, the
 fewest the specification allows, synthesis gives 43,805 cells (8,154
 flip-flops); `runs/unit_size.rst` lists them by unit. The kit's
-flip-flops all have a reset pin, so each flip-flop without a reset takes
-a tie cell, and scan, the clock tree, repair and hold add the rest of the
-placed cells.
-
-Open besides the IR hot spots:
-
-* fanout: in the eco stage OpenSTA reports some drivers over the kit's
-  limit of 8 (up to 14 on `u_mbist/place19476/X`), where sign-off's
-  electrical check counts 5 on the same pin and passes; sign-off does not
-  count antenna diodes as fanout, and which pins make up the difference
-  was not traced;
-* the virus power is computed from activity without cell delays, so
-  glitch power is left out (a note of the power check).
+flip-flops all have a reset pin, so the flip-flops without a reset need
+tie cells (one each up to release 1.1, one for up to eight pins in the
+release 1.2 flow), and scan, the clock tree, repair and hold add the rest
+of the placed cells.
 
 ## RTL freeze
 
@@ -141,7 +177,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make eco` | the flow stages; `make eco` renames the clock nets, trims the test clock's delay chains, then swaps overloaded drivers and repairs setup and hold on the routed block in each mode, and writes the layout that sign-off reads |
 | `make signoff` | the whole level from a clean checkout: flow, `signoff run` (`RECORD=1` writes `runs/signoff.csv`), every own check and the hand-off views |
 | `make views`, `make ir-maps`, `make ir-hotspots`, `make layout-image`, `make unit-table` | hand-off views, IR maps at 1.25 x virus power and their worst tiles, layout picture, cells per unit |
-| `python3 scripts/integration_figures.py BUILD` | every run figure that the integration notes quote, from a build folder |
+| `python3 scripts/integration_figures.py BUILD`, `make check-docs BUILD=...` | every run figure that the hand-off documents quote, from a build folder, and their comparison with the documents |
+| `make power-groups BUILD=...`, `make clock-power ODB=...`, `make glitch-power BUILD=...` | power over the virus window by group, an estimate of the clock tree's power on a stage's database, and the glitch share from a timed gate-level simulation (an estimate) |
 | `scripts/ir_regrid.tcl` | the grid of a routed database rebuilt from another grid script, for IR maps of a grid change |
 | `make check-floorplan`, `make early` | floorplan targets and early sign-off on the placed database |
 | `make four-state`, `make scan-shift`, `make bist-netlist`, `make clock-check` | the project's own checks |
@@ -156,7 +193,9 @@ result is rebuilt from the committed files.
 `doc/floorplan.rst`, `doc/integration.rst`, `doc/verification.rst`,
 `doc/interface.rst` (ports, registers, transfers), `doc/structure.rst`
 (modules), `doc/design_review.rst`, `doc/model.rst`, and the run records
-in `runs/`. `doc/integration.rst` and `doc/floorplan.rst` describe the
-layout of release 1.1 (run `signoff_r9`), and `make check-docs BUILD=...`
-compares the run figures that they quote with a build folder
-(`runs/docs_check.rst`).
+in `runs/`. `doc/integration.rst` and the *Power grid* section of
+`doc/floorplan.rst` describe the layout of release 1.1 (run
+`signoff_r9`), and `make check-docs BUILD=...` compares the run figures
+that they quote with a build folder (`runs/docs_check.rst`). The outline,
+clock-tree and tie-cell parts of `doc/floorplan.rst` describe the release
+1.2 flow.
