@@ -2,7 +2,9 @@
 
 Interconnects to instances that the netlist leaves out (antenna diodes) or to
 ports are dropped, and so are zero interconnects, which change nothing and
-cost the simulator a slow search each. An empty delay, which Icarus cannot
+cost the simulator a slow search each, and those from tie cells, whose nets
+never switch and which Icarus cannot insert where a shared tie reaches
+several bits of one macro port. An empty delay, which Icarus cannot
 choose from, becomes zero, and the header's operating conditions, which have
 only a typical value, are left out. Icarus stops reading at a bit-select in
 an IOPATH or a timing check, so the macro's 64 read paths become one path of
@@ -27,7 +29,7 @@ if not instances:
     sys.exit(f"glitch_sdf.py: no instance in {netlist}")
 
 ZERO = "(0.000:0.000:0.000)"
-interconnect = re.compile(r"\s*\(INTERCONNECT \S+ (\S+) ")
+interconnect = re.compile(r"\s*\(INTERCONNECT (\S+) (\S+) ")
 bus_path = re.compile(r"(\s*)\(IOPATH (\S+) (\w+)\[\d+\] \(([\d.]+):([\d.]+):([\d.]+)\) \(([\d.]+):([\d.]+):([\d.]+)\)\)")
 dropped = 0
 emptied = 0
@@ -60,8 +62,8 @@ with open(source) as stream, open(target, "w") as out:
             continue
         match = interconnect.match(line)
         if match:
-            load = match.group(1)
-            if "." not in load or load.split(".")[0] not in instances or line.rstrip().endswith(ZERO + " " + ZERO + ")"):
+            driver, load = match.group(1, 2)
+            if driver.endswith((".L_HI", ".L_LO")) or "." not in load or load.split(".")[0] not in instances or line.rstrip().endswith(ZERO + " " + ZERO + ")"):
                 dropped += 1
                 continue
         match = bus_path.match(line)
