@@ -396,3 +396,15 @@ both over the core.
      - 0 markers outside the macros
      - 0.945 mm2
      - 53.5% routed
+   * - ``eco_trial_r10``
+     - eco stage of 55419b4 on a copy of ``signoff_r10``'s database
+       (``runs/eco_trial_r10.rst``)
+     - eco; ``signoff run --only electrical,slack,antenna``: all three
+       passed, the macro pin's slew mended by a buffer of its own
+     - +0.153 ns func slow (extracted)
+     - 0 (setup)
+     - +0.038 ns fast
+     - 
+     - 
+     - 
+     - 

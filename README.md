@@ -53,9 +53,12 @@ the fast corner (`A_BIST_MEN` of `u_state_lo_1`, 0.391 ns against
 0.38 ns, behind a `sg13g2_buf_16` whose wire crosses 400 um of macro
 rows). Every other check, the goals and every own check passed
 (`runs/signoff_r10.rst`). The eco stage now gives such a pin a buffer of
-its own (commit 55419b4); run `eco_trial_r10` tries it on a copy of that
-run's routed database (see below). A clean run of that commit and the
-release run are the next steps.
+its own (commit 55419b4). Run `eco_trial_r10` ran that eco stage on a
+copy of `signoff_r10`'s database, and sign-off's electrical, slack and
+antenna checks then passed (setup +0.153 ns, hold +0.038 ns;
+`runs/eco_trial_r10.rst`); the other checks were not run on it. A clean
+`make signoff` of a commit that carries 55419b4, the release run and the
+documents brought to that run are the next steps.
 
 | Figure | Release 1.1 (`signoff_r9`) | Candidate (`signoff_r10`) |
 |---|---|---|
