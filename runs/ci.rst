@@ -119,3 +119,8 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
      - ``ci: 5 passed, 0 failed`` (bench 189 s, model 5 s, flow 340 s,
        early 93 s, floorplan 3 s)
      - 10.5 min, ``nice -n 10`` beside run ``signoff_r10``
+   * - cb1b96b
+     - ``ci: 5 passed, 0 failed`` (bench 228 s, model 10 s, flow 376 s,
+       early 110 s, floorplan 3 s)
+     - about 11.5 min, ``nice -n 10`` beside ``eco_trial_r10`` and the
+       glitch simulation

@@ -22,7 +22,7 @@ of run `signoff_r10` is `doc/images/layout_r10.png`.*
 
 ## Status
 
-Figures in this section come from commit f74c40c's records unless a line
+Figures in this section come from the records of commit 1170f61 and later unless a line
 names another commit.
 
 **Release 1.1 is the signed-off layout**, that of commit 476660f. Run
@@ -75,7 +75,7 @@ documents brought to that run are the next steps.
 | Macro clock pins against the flip-flops | -0.080 to +0.035 ns | -0.163 to +0.054 ns |
 | Clock slew, typical | 61.8 ps | 74.5 ps |
 | Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
-| Glitch share, estimate (`runs/glitch_power_r9.rst`) | 3.5% of total | see `runs/glitch_power_r10.rst` |
+| Glitch power, estimate (`runs/glitch_power_r9.rst`, `runs/glitch_power_r10.rst`) | 5.95 mW, 3.5% of 169.5 mW | 6.15 mW, 4.0% of 152.0 mW |
 
 `doc/integration.rst` and the *Power grid* section of `doc/floorplan.rst`
 describe release 1.1 (run `signoff_r9`), and `make check-docs` passes on
@@ -104,7 +104,9 @@ Other open or weak points:
 * the launch-clock lateness of the lag settings registers through their
   clock gate was not measured again on the new tree;
 * glitch power is left out of sign-off's power figure (its activity has no
-  cell delays); the own timed simulation estimates it.
+  cell delays); the own timed simulation estimates it at 6.15 mW on
+  `signoff_r10`, which would put the virus power at about 152 mW, above
+  the 151 mW goal that sign-off judges without it.
 
 Fanout: in the eco stage OpenSTA counted up to 14 loads on
 `u_mbist/place19476/X` against the kit's 8, where sign-off counts 5. The
@@ -112,8 +114,8 @@ other nine are antenna diodes, whose input OpenSTA counts as fanout and
 sign-off does not (`runs/fanout_count.rst`). The eco stage now counts
 fanout without them.
 
-CI (`.ci/run`) passed from a clean clone of commit a48cf68 with an empty
-HOME: 5 steps in 10.5 minutes (`runs/ci.rst`). CI does not run the clock
+CI (`.ci/run`) passed from a clean clone of commit cb1b96b with an empty
+HOME: 5 steps in 11.5 minutes (`runs/ci.rst`). CI does not run the clock
 tree or any stage after it.
 
 ## Targets and results
