@@ -22,8 +22,8 @@ of run `signoff_r10` is `doc/images/layout_r10.png`.*
 
 ## Status
 
-Figures in this section come from the records of commit 1170f61 and later unless a line
-names another commit.
+The figures in this section are those of the run records at commit
+cc9138c, and each names its run.
 
 **Release 1.1 is the signed-off layout**, that of commit 476660f. Run
 `signoff_r9` was one `make signoff NUM_CORES=12 RECORD=1` from a clean
