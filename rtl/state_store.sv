@@ -92,10 +92,16 @@ module state_store (
   logic         head_present;
   logic         head_live;
   logic         head_sof;
+  logic         head_bypass;
+  logic [127:0] land_word;
 
-  assign head = lookahead[head_slot];
+  // An empty buffer hands the landing word straight to the head, so a record
+  // accepted five clocks ahead of its pixel is taken. The word is still
+  // written to the buffer and the head slot moves past it if it is taken.
+  assign head_bypass = occupancy == 3'd0;
+  assign head = head_bypass ? {land_word[127], land_word[116:0]} : lookahead[head_slot];
   assign head_sof = head[117];
-  assign head_present = occupancy != 3'd0;
+  assign head_present = ~head_bypass | fetch_valid[2];
   assign head_live = head_present & (drop == 5'd0);
   assign head_first_ok = head_live & head_sof;
   assign head_next_ok = head_live & ~head_sof & ~realign;
@@ -109,10 +115,10 @@ module state_store (
   logic underflow;
   logic take_first;
 
-  assign take_first = record_take & record_first;
+  assign take_first = record_take & record_first & head_first_ok;
   assign pop_pixel = record_take & (record_first ? head_first_ok : head_next_ok);
   assign mismatch = record_take & head_live & (record_first ? ~head_sof : (head_sof & ~realign));
-  assign underflow = record_take & ~head_live & (record_first | ~realign);
+  assign underflow = record_take & ~head_live & ~realign;
   assign pop_drop = head_present & (drop != 5'd0);
   assign pop = pop_pixel | pop_drop;
 
@@ -244,7 +250,7 @@ module state_store (
       owed_late <= 1'b0;
       paid_late <= 1'b0;
     end else begin
-      if ((keep & st_sof) | take_first) begin
+      if (keep & st_sof) begin
         hunt <= 1'b0;
       end
       if (take_first) begin
@@ -283,7 +289,6 @@ module state_store (
 
   // lookahead buffer
   logic         land;
-  logic [127:0] land_word;
 
   assign land = fetch_valid[2] & ~clear;
 
