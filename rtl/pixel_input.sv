@@ -33,10 +33,10 @@ module pixel_input (
   logic        aligned;
   logic        processing;
   logic        dropping;
-  logic [15:0] line_clock;
-  logic [15:0] period_less1;
-  logic [16:0] period2_less1;
-  logic [17:0] period3_less1;
+  logic [18:0] line_clock;
+  logic [16:0] period_less1;
+  logic [17:0] period2_less1;
+  logic [18:0] period3_less1;
   logic        slot_hit;
   logic        late;
   logic [10:0] beat_count;
@@ -92,9 +92,11 @@ module pixel_input (
   end
 
   // line grid of the last processed line
-  logic [16:0] line_clock_double;
+  // a period beyond 17 bits is held at 131,071, so 3P stays below the
+  // counter's stop and a frame after an overlong line is still late
+  logic [16:0] period;
 
-  assign line_clock_double = {line_clock, 1'b0};
+  assign period = (line_clock[18:17] != 2'd0) ? 17'h1ffff : line_clock[16:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,17 +108,17 @@ module pixel_input (
       late <= 1'b0;
     end else begin
       if (line_start) begin
-        line_clock <= 16'd1;
-      end else if (line_clock != 16'hffff) begin
-        line_clock <= line_clock + 16'd1;
+        line_clock <= 19'd1;
+      end else if (line_clock != '1) begin
+        line_clock <= line_clock + 19'd1;
       end
       if (period_update) begin
-        period_less1 <= line_clock - 16'd1;
-        period2_less1 <= line_clock_double - 17'd1;
-        period3_less1 <= {2'b00, line_clock} + {1'b0, line_clock_double} - 18'd1;
+        period_less1 <= period - 17'd1;
+        period2_less1 <= {period, 1'b0} - 18'd1;
+        period3_less1 <= {2'b00, period} + {1'b0, period, 1'b0} - 19'd1;
       end
-      slot_hit <= ~line_start & ((line_clock == period_less1) | ({1'b0, line_clock} == period2_less1));
-      late <= ~line_start & (late | ({2'b00, line_clock} == period3_less1));
+      slot_hit <= ~line_start & ((line_clock == {2'b00, period_less1}) | (line_clock == {1'b0, period2_less1}));
+      late <= ~line_start & (late | (line_clock == period3_less1));
     end
   end
 
