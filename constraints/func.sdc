@@ -66,15 +66,20 @@ set_output_delay {*}$test -max 20.0 $test_outputs
 set_output_delay {*}$test -min 0.0 $test_outputs
 
 # asynchronous resets
-# Each reset only reaches the first stages of its own synchronizer, so
-# assertion is bounded to one period of its domain and the removal check
-# belongs to the synchronizer.
+# pix_rst_n and ring_rst_n only reach the first stages of their own
+# synchronizers, so assertion is bounded to one period of the domain and the
+# removal check belongs to the synchronizer.
 set_max_delay 8.69 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 # ring reset: as pix_rst_n, one ring_clk period
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
-# TAP reset: as pix_rst_n, one tck period
+# TAP reset
+# trst_n reaches the TAP registers and the status synchronizers directly.
+# One tck period from the pin bounds their release, so every edge a period or
+# more after trst_n rises is taken. Removal is not checked, because tms is
+# high at the first edge after the release, where each TAP register loads its
+# own reset value in Test-Logic-Reset whether it is released or not.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -43,6 +43,8 @@ module mbist (
   logic       write_enable;
   logic       read_enable;
   logic       bist_on;
+  logic [1:0] bist_on_delay;
+  logic       bist_on_rst_n;
 
   logic       two_op;
   logic       descending;
@@ -114,7 +116,6 @@ module mbist (
       state <= IDLE;
       halt <= 1'b0;
       done <= 1'b0;
-      bist_on <= 1'b0;
       mem_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
@@ -153,7 +154,6 @@ module mbist (
           address <= address + 9'd1;
           if (address == 9'd7) begin
             state <= ENTER;
-            bist_on <= 1'b1;
           end
         end
 
@@ -195,7 +195,6 @@ module mbist (
         // one idle cycle before A_BIST_EN falls
         LEAVE: begin
           state <= FINISH;
-          bist_on <= 1'b0;
           address <= 9'd0;
         end
 
@@ -213,6 +212,30 @@ module mbist (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // bist enable
+  // A reset clears the memory enables at once but A_BIST_EN only two or
+  // three edges later, because the macros allow no operation in the clock
+  // on either side of its change. The chain samples the synchronized reset
+  // and runs on the ungated clock, since the controller's gate closes as
+  // soon as the reset reaches the state register.
+  always_ff @(posedge clk) begin
+    bist_on_delay <= {bist_on_delay[0], rst_n};
+  end
+
+  // scan shift must not reset A_BIST_EN from inside, so the reset bypasses
+  // the delay in test mode
+  assign bist_on_rst_n = test_mode ? rst_n : bist_on_delay[1];
+
+  always_ff @(posedge clk or negedge bist_on_rst_n) begin
+    if (!bist_on_rst_n) begin
+      bist_on <= 1'b0;
+    end else if (state == SETTLE && address == 9'd7) begin
+      bist_on <= 1'b1;
+    end else if (state == LEAVE) begin
+      bist_on <= 1'b0;
     end
   end
 

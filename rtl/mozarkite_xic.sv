@@ -64,7 +64,6 @@ module mozarkite_xic #(
   // reset synchronizers
   logic pix_reset_n;
   logic ring_reset_n;
-  logic test_reset_n;
 
   reset_sync u_pix_reset_sync (
     .clk      (pix_clk_root),
@@ -78,13 +77,6 @@ module mozarkite_xic #(
     .rst_n_in (ring_rst_n),
     .test_mode(test_mode),
     .rst_n_out(ring_reset_n)
-  );
-
-  reset_sync u_test_reset_sync (
-    .clk      (tck),
-    .rst_n_in (trst_n),
-    .test_mode(test_mode),
-    .rst_n_out(test_reset_n)
   );
 
   // scan chains are stitched after synthesis
@@ -562,10 +554,10 @@ module mozarkite_xic #(
     .flag_overflow_filt(flag_overflow_filt)
   );
 
-  // test access
+  // test access, reset directly by trst_n as in IEEE 1149.1
   tap_ctrl u_tap_ctrl (
     .tck              (tck),
-    .trst_n           (test_reset_n),
+    .trst_n           (trst_n),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),

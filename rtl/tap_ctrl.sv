@@ -87,6 +87,11 @@ module tap_ctrl (
     endcase
   end
 
+  // trst_n releases the TAP registers without a synchronizer, so the TAP
+  // follows tms from the first tck edge after the release. This is safe
+  // because tms is held high at that edge, as IEEE 1149.1 recommends, and in
+  // Test-Logic-Reset with tms high every register here loads its own reset
+  // value, so an edge close to the release changes nothing.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;

@@ -42,7 +42,14 @@ reason = "scan flip-flops are swapped in at the floorplan and stitched by placem
 scheme = "other"
 modes = ["shift"]
 from = ["pix_rst_n", "ring_rst_n", "trst_n"]
-reason = "in scan shift the tester drives the reset trees directly through the synchronizers' bypass multiplexers, timed on tck"
+reason = "in scan shift the tester drives the reset trees directly, pix_rst_n and ring_rst_n through the synchronizers' bypass multiplexers, timed on tck"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["trst_n"]
+to = ["u_tap_ctrl*state*", "u_tap_ctrl*instruction*", "u_tap_ctrl*ir_shift*", "u_tap_ctrl*tdo*", "u_tap_ctrl*bist_start*"]
+reason = "IEEE 1149.1 reset of the TAP, released without a synchronizer; tms is high at the first tck edge after the release, where each of these registers loads its own reset value in Test-Logic-Reset, so a release near that edge changes nothing"
 
 [[crossing]]
 scheme = "reset"
