@@ -26,8 +26,9 @@ covers it. Bench runs are named as in ``design.json``.
      - Two 10-clock stalls in one line overflow the 16-beat FIFO and
        shift every later write of the frame.
      - serious
-     - At most 16 low clocks of ``wb_ready`` per line period; a lost
-       field is suppressed to its next ``wb_sof`` with a sticky flag.
+     - At most 16 low clocks of ``wb_ready`` in any P consecutive
+       clocks; a lost field is suppressed to its next ``wb_sof`` with a
+       sticky flag.
      - bench ``writeback`` run, at and beyond the contract
    * - R3
      - An active set copied at input frame start changes the last two

@@ -252,9 +252,11 @@ of insertion and 0.6 ns of skew.
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer of its own domain, so the chip may release it at
-any time. The minimum lengths hold with every clock running.
+Each reset is active low and asserted asynchronously. ``pix_rst_n`` and
+``ring_rst_n`` are released through a two-flop synchronizer of their own
+domain, so the chip may release them at any time. ``trst_n`` releases
+the TAP directly (see *Test access*). The minimum lengths hold with every
+clock running.
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +286,10 @@ from the pin, without the clock's latency.
 Test access
 -----------
 
-``test_mode`` must be held at 0 in functional operation. At 1 the clock
-multiplexers at the ``pix_clk`` and ``ring_clk`` roots select ``tck``,
-the reset synchronizers are bypassed and the scan ports are ungated.
+``test_mode`` must be held at 0 in functional operation, and
+``scan_out`` is then 0. At 1 the clock multiplexers at the ``pix_clk``
+and ``ring_clk`` roots select ``tck``, the reset synchronizers are
+bypassed and the scan ports are ungated.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` at the 25 MHz of ``tck``. The chains are stitched in
 placement order, and in run ``signoff_r9`` each of the eight chains
@@ -312,11 +315,13 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register:
      - 1111 and every unused code
      - 1 bit
 
-``tdo`` is launched on the rising edge of ``tck``, and the chip's TAP
-chain must retime it to the falling edge at its own pin. A BIST run uses
-``pix_clk``, which must be running, and halts the pixel path until it
-ends. On the netlist of run ``signoff_r9`` a run ends after 46.2 us with
-every fail bit low (``make bist-netlist``).
+The TAP follows ``tms`` from the first rising edge of ``tck`` after
+``trst_n`` rises, and ``tms`` must be high at that edge, as the standard
+recommends. ``tdo`` is launched on the rising edge of ``tck``, and the
+chip's TAP chain must retime it to the falling edge at its own pin. A
+BIST run uses ``pix_clk``, which must be running, and halts the pixel
+path until it ends. On the netlist of run ``signoff_r9`` a run ends
+after 46.2 us with every fail bit low (``make bist-netlist``).
 
 Power
 -----

@@ -130,7 +130,8 @@ runs from an input port to an output port.
      - 8
      - ``tck``
      - south
-     - scan chains, gated by ``test_mode``
+     - scan chains, gated by ``test_mode`` (``scan_out`` is 0 while
+       ``test_mode`` is 0)
 
 ``tdo`` is launched on the rising edge of ``tck``, and the chip's TAP
 chain retimes it to the falling edge at its own pin.
@@ -186,7 +187,7 @@ A beat moves in a clock with ``wb_valid`` and ``wb_ready`` both high.
 clock. The controller keeps one address counter for each field,
 advanced by a beat whose ``wb_keep`` bit is set and restarted by the
 field's ``wb_sof`` bit. ``wb_ready`` may be low for at most 16 clocks in
-total in any line period.
+total in any P consecutive clocks, where P is the line period.
 
 Register ring
 -------------
@@ -212,15 +213,22 @@ first with ``ring_in_sop``:
 
 The node executes a packet whose node field is 0x2A. For a read it
 replaces the four data bytes with the register's value as they pass.
-At the status byte it performs a write or a commit and ORs bit 0 (done)
-or bit 1 (error) into the byte. Other status bits pass unchanged. A
-packet that a new start byte cuts short is forwarded and not executed.
-Bytes may have gaps of any length between them.
+Each byte is taken from the register in the clock in which it passes,
+so ``STATUS`` bits can change between the bytes of one read. At the
+status byte the node performs a write or a commit and ORs bit 0 (done)
+or bit 1 (error) into the byte, and for a read it ORs done for a known
+address and error for an unknown one. Other status bits pass unchanged.
+A packet with opcode 3 passes untouched. A packet that a new start byte
+cuts short is forwarded and not executed. Bytes may have gaps of any
+length between them.
 
 An error is set, and nothing is done, for an unknown address, a write
 to a read-only register, and a write or commit while a commit is
-pending (request, acknowledge or load-busy level high) or while the
-node clears its shadow set after a ring reset.
+pending (request, acknowledge or load-busy level high). A commit
+ignores its address byte. After a ring reset the node executes no
+packet whose header enters before it has cleared its shadow set. Such
+a read passes unchanged, and such a write or commit gets the error
+bit.
 
 Registers
 ---------
@@ -272,8 +280,9 @@ not the active set.
 
 Unused bits read as 0 and are not stored. ``STATUS`` bits 0 to 4 are
 sticky pixel-domain flags read through two-flop synchronizers, and a
-commit's load clears them. ``commit_pending`` is high from the commit
-until the node sees the acknowledge fall.
+commit's load clears them. A BIST run leaves them as they were.
+``commit_pending`` is high from the commit until the node sees the
+acknowledge fall.
 
 Requests that meet
 ------------------
@@ -295,13 +304,15 @@ Requests that meet
        the shadow set only after the load-busy level falls
    * - ``pix_rst_n`` during a load
      - the load is abandoned and the active set takes its reset values;
+       a reset before the acknowledge rises leaves the request high, and
        a request still high is served at the first processed frame
    * - record write against record read of one bank
      - the reader has the bank; the record waits in its bank's staging
        register and is written in a later clock
    * - BIST start during traffic
      - waits until no load is in progress, then clears and halts the
-       pixel path; traffic resumes unaligned after the run
+       pixel path and drops the write-back FIFO; traffic resumes
+       unaligned after the run
    * - write-back FIFO full
      - the entry's fields are lost and suppressed to their next
        ``wb_sof``; sticky flag

@@ -38,8 +38,10 @@ The pixel period follows from 1,872 clocks a line, 1,536 lines and
 to each other. In scan shift (``test_mode`` = 1) clock multiplexers at
 the roots of the ``pix_clk`` and ``ring_clk`` trees select ``tck``.
 
-Each domain has one active-low reset with asynchronous assertion and
-release through a two-flop synchronizer of its own domain.
+Each domain has one active-low reset with asynchronous assertion.
+``pix_rst_n`` and ``ring_rst_n`` are released through a two-flop
+synchronizer of their own domain, and ``trst_n`` releases the TAP
+directly, as IEEE 1149.1 intends (see *Test*).
 
 .. list-table::
    :header-rows: 1
@@ -74,10 +76,11 @@ After ``pix_rst_n`` the block waits for alignment (see *Record
 alignment*). After ``ring_rst_n`` the node first waits 4 ``ring_clk``
 cycles so that its synchronizers show the pixel side, then waits until
 the synchronized load-busy level is low, clears the shadow registers to
-their reset values in one cycle, and only then executes packets. Until
-then it forwards packets unchanged and executes none. A copy of the
-shadow set that was in progress when the ring was reset therefore
-completes with the old values in every unit.
+their reset values in one cycle, and only then executes packets. It
+executes no packet whose header enters before the clear. Such a read
+passes unchanged, and such a write or commit gets the error bit. A copy
+of the shadow set that was in progress when the ring was reset
+therefore completes with the old values in every unit.
 
 Numeric formats
 ---------------
@@ -222,11 +225,12 @@ Line slots and frame flush
 Input lines are contiguous: ``pix_in_valid`` is high from the beat with
 ``pix_in_sol`` to the beat with ``pix_in_eol``. A line holds a multiple
 of 3 pixels from 12 to 1,536, every line of a frame has the same
-length, a frame has at least 4 lines, and at least 64 clocks separate
-a line's last pixel from the next line's first. Input that breaks
-these rules gives output that is not specified until the next frame
-that keeps them and starts at least three line periods after the last
-line.
+length, a frame has at least 4 lines, and ``pix_in_valid`` is low for
+at least 64 clocks between a line's last pixel and the next line's
+first. Consecutive lines of a frame start at most 131,071 clocks
+apart, the range of the input stage's 17-bit period count. Input that breaks these rules gives
+output that is not specified until the next frame that keeps them and
+starts at least three line periods after the last line.
 
 The defect and motion units each hold one line. A unit emits row r
 while row r + 1 enters, so the last two rows of a frame are emitted
@@ -240,11 +244,14 @@ causes no output or write-back beat.
 
 A new frame may start in one of those slots, exactly P or 2P clocks
 after the previous frame's last line began, and then takes the slot's
-place. Such a frame must have the previous frame's line length. It may also start 3P clocks or more after that line began. A
-frame that starts at any other time is dropped: status flag
+place. Such a frame must have the previous frame's line length. It
+may also start 3P clocks or more after that line began. A frame that
+starts at any other time is dropped: status flag
 ``frame_early`` is set, each of its pixels consumes its record as
 usual, and none reaches the output or the write-back stream. The
-previous frame's flush continues on its own timing.
+previous frame's flush continues on its own timing. A dropped or
+ignored frame does not count as a previous frame, so the slots and P
+always come from the last processed frame.
 
 Record alignment
 ----------------
@@ -252,9 +259,8 @@ Record alignment
 The state store reads the record of each processed pixel in order. A
 record accepted on ``st_data`` in clock a serves a pixel that is on the
 pixel ports in clock a + 5 or later, because it passes the staging
-register, a bank and the lookahead buffer first. A pixel in clock a + 3
-or earlier never takes it, and a pixel in clock a + 4 takes it when the
-record's bank was free in the clock after it arrived. With no record waiting
+register, a bank and the bank's output register first. A pixel in
+clock a + 4 or earlier never takes it. With no record waiting
 when a pixel enters (underflow), the pixel is
 processed with the identity record (offset 0, gain 0x4000, lag states 0,
 previous filtered 0, defect code 0), its write-back beats are still
@@ -268,7 +274,12 @@ record taken by any other pixel must not. On a mismatch flag
 of its frame use identity records, the stored records and the skip
 count are cleared, arriving records are discarded up to the next one
 with ``st_sof``, and that record is held for the next frame's first
-pixel.
+pixel. A record accepted in the clock in which the pixel is on the
+pixel ports counts as arriving, and every earlier one as stored. A
+later frame whose first pixel does not find the held record also runs
+on identity records, without ``underflow``, and the store aligns at the
+first frame whose first pixel finds it. Like every processed pixel, the
+pixels on identity records still send their write-back beats.
 
 After ``pix_rst_n``, and after a memory BIST run, the block is
 unaligned: it discards arriving records up to the next one with
@@ -288,8 +299,8 @@ clock share one entry of a 16-entry FIFO. ``wb_sof[0]`` marks a frame's
 first lag field and ``wb_sof[1]`` its first filtered field.
 
 The controller may hold ``wb_ready`` low for at most 16 clocks in total
-in any line period, and the FIFO then never overflows. When an entry
-finds the FIFO full, each field in it is lost, flag
+in any P consecutive clocks, and the FIFO then never overflows. When
+an entry finds the FIFO full, each field in it is lost, flag
 ``wb_overflow_lag`` or ``wb_overflow_filt`` is set, and that field is
 suppressed up to its next field with a ``wb_sof`` bit, so that no later
 write lands at a wrong address.
@@ -307,9 +318,10 @@ frame-start marker carries a load bit, and the load-busy level rises.
 Each unit loads its own fields from the shadow set when the marker with
 the load bit reaches the point where that unit produces the frame's
 first output, so that the last two rows of the previous frame keep the
-old settings and every unit changes on the same frame. When the blend
-unit has loaded, the acknowledge level rises. The ring node then
-lowers the request, the pixel side lowers the acknowledge and the
+old settings and every unit changes on the same frame. The blend unit
+loads last, three clocks before the frame's first ``pix_out_valid``
+beat, and the acknowledge level rises one clock later. The ring node
+then lowers the request, the pixel side lowers the acknowledge and the
 load-busy level together, and the ring node sees the acknowledge fall
 and accepts packets again. The shadow set cannot change while the
 request, the acknowledge or the load-busy level is high, so the copy
@@ -348,28 +360,39 @@ Test
 
 Full scan in eight chains balanced to within one flip-flop, inserted
 after synthesis. ``scan_in`` and ``scan_out`` are ports of the RTL,
-gated by ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` behind the
-``clock_gate`` wrapper, opened by ``test_mode``.
+gated by ``test_mode``, and ``scan_out`` is 0 while ``test_mode`` is 0.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+opened by ``test_mode``.
 
 The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction
 register (capture value 0101), BYPASS (1111 and every unused code),
 IDCODE (0001, value 0x14D58001, selected after Test-Logic-Reset) and
 MBIST (1000). The MBIST data register has 13 bits: Capture-DR loads
-``{fail[11:0], done}``, and Update-DR with bit 0 set starts a run.
+``{fail[11:0], done}``, and Update-DR with bit 0 set starts a run. The
+TAP follows ``tms`` from the first rising edge of ``tck`` after
+``trst_n`` rises, and ``tms`` must be high at that edge, as the standard
+recommends.
 
 The BIST controller runs March C- on all twelve macros in parallel
 through their ``A_BIST_*`` ports at ``pix_clk``: w0 up; r0 w1 up;
 r1 w0 up; r0 w1 down; r1 w0 down; r0 down, with all-zero and all-one
 words. It keeps one idle cycle of the memory enables on each side of
-every change of ``A_BIST_EN``. A run starts once no configuration load
+every change of ``A_BIST_EN``, also when ``pix_rst_n`` ends a run. The
+reset clears the enables at once and ``A_BIST_EN`` after the second or
+third rising edge of ``pix_clk``. A run starts once no configuration load
 is in progress. It clears the pixel pipeline and halts it, with
-``st_ready`` low, no output and no write-back, and leaves the block
+``st_ready`` low, no output and no write-back, drops the write-back
+FIFO and the beat on the write-back port, and leaves the block
 unaligned when done. ``done`` rises at the end and ``fail[i]`` is set
 for each macro that read a wrong word.
 
-A run that finds no load in progress holds the pixel path for exactly
-5,126 ``pix_clk`` cycles, counted from the first clock in which a line's
-output stops to the clock in which ``st_ready`` rises again.
+With no load in progress, ``st_ready`` and ``wb_valid`` fall on the
+eighth or ninth rising edge of ``pix_clk`` after the rising edge of
+``tck`` that leaves Update-DR, and ``pix_out_valid`` of a line in
+progress falls six clocks after them. A run that finds no load in
+progress holds the pixel path for exactly 5,126 ``pix_clk`` cycles,
+counted from the first clock in which a line's output stops to the
+clock in which ``st_ready`` rises again.
 
 Size
 ----
