@@ -7,6 +7,7 @@ module bist_tb;
   localparam real TCK_HALF = 20.0;
   localparam logic [3:0] MBIST = 4'b1000;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14D58001;
 
   logic pix_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -98,15 +99,27 @@ module bist_tb;
     tap_move(1'b0);
   endtask
 
-  task automatic scan_dr(input logic [12:0] value, output logic [12:0] captured);
+  task automatic scan_dr(input int length, input logic [31:0] value, output logic [31:0] captured);
+    captured = '0;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < length; i++) begin
       logic bit_out;
-      tap_step(i == 12, value[i], bit_out);
+      tap_step(i == length - 1, value[i], bit_out);
       captured[i] = bit_out;
     end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // trst_n low for 4 tck cycles, then released with tck low, and
+  // Run-Test/Idle on the second rising edge, with tms high on the first
+  task automatic tap_reset();
+    trst_n = 1'b0;
+    repeat (4) tap_move(1'b1);
+    #(TCK_HALF / 2);
+    trst_n = 1'b1;
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
@@ -115,7 +128,9 @@ module bist_tb;
   logic [11:0] expect_fail;
   int          timeout_us;
   logic [3:0]  ir_captured;
+  logic [31:0] dr_captured;
   logic [12:0] status;
+  logic        tap_failed;
   real         start_ns;
   int          polls;
 
@@ -133,28 +148,45 @@ module bist_tb;
     trst_n = 1'b1;
     #(20 * 2 * PIX_HALF);
 
-    // Test-Logic-Reset to Run-Test/Idle, MBIST instruction
-    // the TAP reset synchronizer takes the first two tck edges after trst_n
-    // rises, so tms is held high for five before Run-Test/Idle.
-    repeat (5) tap_move(1'b1);
-    tap_move(1'b0);
+    // IDCODE straight after trst_n
+    tap_failed = 1'b0;
+    tap_reset();
+    scan_dr(32, 32'd0, dr_captured);
+    if (dr_captured !== IDCODE_VALUE) begin
+      $display("BIST FAIL: IDCODE read %h after trst_n, expected %h", dr_captured, IDCODE_VALUE);
+      tap_failed = 1'b1;
+    end
+
+    // MBIST instruction straight after trst_n
+    tap_reset();
     scan_ir(MBIST, ir_captured);
     if (ir_captured !== IR_CAPTURE) begin
-      $display("BIST FAIL: IR captured %b, expected %b", ir_captured, IR_CAPTURE);
+      $display("BIST FAIL: IR captured %b after trst_n, expected %b", ir_captured, IR_CAPTURE);
+      tap_failed = 1'b1;
+    end
+    if (tap_failed) begin
       $finish;
     end
 
     // start with bit 0 set in Update-DR
-    scan_dr(13'd1, status);
+    // Any other instruction captures a nonzero value here (IDCODE's bit 0
+    // reads as done), so this capture also shows that MBIST was loaded.
+    scan_dr(13, 32'd1, dr_captured);
+    status = dr_captured[12:0];
     start_ns = $realtime;
     $display("started at %0.1f ns, status before the run %b", start_ns, status);
+    if (status !== '0) begin
+      $display("BIST FAIL: MBIST register read %b before the run, expected 0", status);
+      $finish;
+    end
 
     // poll {fail, done} in Capture-DR with bit 0 clear
     polls = 0;
     status = '0;
     while (status[0] !== 1'b1 && $realtime - start_ns < timeout_us * 1000.0) begin
       repeat (50) tap_move(1'b0);
-      scan_dr(13'd0, status);
+      scan_dr(13, 32'd0, dr_captured);
+      status = dr_captured[12:0];
       polls++;
     end
 
