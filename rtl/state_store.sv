@@ -300,9 +300,12 @@ module state_store (
     endcase
   end
 
+  // A word that lands in the clock of a clear is written all the same: the
+  // clear empties the buffer, so the slot is never read, and the write
+  // enables stay off the path through the head and the mismatch check.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (land & (land_slot == 3'(i))) begin
+      if (fetch_valid[2] & (land_slot == 3'(i))) begin
         lookahead[i] <= {land_word[127], land_word[116:0]};
       end
     end
