@@ -275,7 +275,10 @@ of its frame use identity records, the stored records and the skip
 count are cleared, arriving records are discarded up to the next one
 with ``st_sof``, and that record is held for the next frame's first
 pixel. A record accepted in the clock in which the pixel is on the
-pixel ports counts as arriving, and every earlier one as stored. A
+pixel ports counts as arriving, and every earlier one as stored. The
+cleared and discarded records still count against the store's room
+until pixels have passed for them, so ``st_ready`` keeps the
+controller's lead as in aligned operation. A
 later frame whose first pixel does not find the held record also runs
 on identity records, without ``underflow``, and the store aligns at the
 first frame whose first pixel finds it. Like every processed pixel, the

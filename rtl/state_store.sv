@@ -390,6 +390,35 @@ module state_store (
   assign state_hi_2_address = port_address[2];
   assign state_hi_2_write_data = {staging[2][117], 10'd0, staging[2][116:64]};
 
+  // pacing after a mismatch
+  // Records that a mismatch clears, and those discarded while hunting after
+  // it, still count against the store's room until pixels have passed for
+  // them. The controller then keeps the lead of aligned operation, and the
+  // frame that aligns reads its records no earlier than the write-back
+  // margin of the interface allows.
+  logic        paced;
+  logic [10:0] unserved;
+  logic        hunt_discard;
+  logic [11:0] occupied;
+
+  assign hunt_discard = accept & hunt & ~st_sof;
+  assign occupied = {1'b0, stored} + 12'(drop) + {1'b0, unserved};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paced <= 1'b0;
+      unserved <= '0;
+    end else if (halt | take_first) begin
+      paced <= 1'b0;
+      unserved <= '0;
+    end else if (mismatch) begin
+      paced <= 1'b1;
+      unserved <= stored + 11'(accept & ~st_sof);
+    end else if (paced) begin
+      unserved <= unserved + 11'(hunt_discard) - 11'(record_take & (unserved != 11'd0));
+    end
+  end
+
   // status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,7 +426,7 @@ module state_store (
       flag_underflow <= 1'b0;
       flag_misaligned <= 1'b0;
     end else begin
-      st_ready <= ~halt & ((stored + 11'(drop)) <= READY_LIMIT);
+      st_ready <= ~halt & (occupied <= 12'(READY_LIMIT));
       flag_underflow <= underflow & ~halt;
       flag_misaligned <= mismatch & ~halt;
     end
