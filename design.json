@@ -78,7 +78,8 @@
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=frames +seed=8",
       "+test=bist +seed=9 +bist_halt_clocks=5126",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=timing +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,12 +87,17 @@ fields. The runs are listed in ``design.json`` with their seeds.
      -
    * - ``frames`` (8)
      - four-row frames with distinct previous values on every row, a
-       frame off the line grid, ``st_sof`` on a mid-frame record
+       frame off the line grid, ``st_sof`` on a mid-frame record, a
+       record left out of the second of four frames (1,536 x 4,
+       P = 1,636), so that the third frame runs on identity records and
+       the fourth aligns, ``st_sof`` on a last-row record with the next
+       frame's ``st_sof`` record already stored
      - R9, R10, S3
      -
    * - ``bist`` (9)
      - IDCODE, BYPASS, an unused code, ``trst_n`` alone during an
-       instruction shift, MBIST during a frame flush, traffic after it
+       instruction shift, MBIST during a frame flush, traffic after it,
+       ``pix_rst_n`` 1,000 clocks into a run, then frames and a whole run
      -
      - clocks to BIST done, fail bits
    * - ``random`` (10)
@@ -100,6 +105,13 @@ fields. The runs are listed in ``design.json`` with their seeds.
        ``wb_ready`` low at random, a commit in mid-stream
      -
      - line length, height, period
+   * - ``timing`` (11)
+     - 12 x 4 frames: the store empty after a frame and every record of
+       the next accepted exactly 5 clocks before its pixel, the last two
+       lines 30,000 and 131,071 clocks apart with flush lines at P and
+       2P, the next frame at 3P + 100 and in the 2P slot
+     -
+     -
 
 Rows R6, R7, R8 and R11 of the design review are covered by layout runs,
 not by the bench. Run ``capture`` gives the placed ``A_DOUT`` slack for
@@ -108,7 +120,7 @@ clock check for R6 and the ``signoff`` timing of ``tdo`` for R7 have not
 been run yet.
 
 ``make bench`` runs ``signoff run --only lock,design,bench``, which
-compiles the bench and runs all eleven runs. Run ``ci`` records the bench
+compiles the bench and runs all twelve runs. Run ``ci`` records the bench
 at commit 4fb3650 passing 16 of 16 items in 81 s, with
 ``bench_pixels_per_clock`` = 1 (limit at least 1) and
 ``bench_latency_clocks`` = 3,772 (limit 3,776).
@@ -178,16 +190,18 @@ Resets
      - Where
      - Cases
    * - ``pix_rst_n`` alone
-     - ``pix_reset``
+     - ``pix_reset``, ``bist``
      - 4 cycles in mid-line, 4 to 9 cycles during a load, 6 cycles in
-       blanking, pixels in the first cycle after release
+       blanking, pixels in the first cycle after release, 4 cycles
+       during a BIST run
    * - ``ring_rst_n`` alone
      - ``ring_reset``
      - 4 cycles at 48 positions around a commit, a packet in the first
        cycle after release
    * - ``trst_n`` alone
-     - ``bist``
-     - 4 cycles during an instruction shift
+     - ``bist``, BIST check bench
+     - 4 cycles during an instruction shift; 4 cycles, then IDCODE and
+       the IR capture value from the first ``tck`` edges
    * - all three
      - ``resets``
      - 4 cycles each from a random start state, at 12 points of the
@@ -242,9 +256,13 @@ Own checks
        loses the pattern on chain 3.
    * - ``scripts/bist_netlist.sh``, ``make bist-netlist``,
        ``make bist-rtl``
-     - MBIST started from the TAP with the kit's SRAM model must pass,
-       and with ``tests/models/sram_stuck_bit.v`` in ``u_line_1`` must
-       fail with exactly that macro's bit (0x080)
+     - after each of two 4-cycle ``trst_n`` pulses the TAP enters
+       Run-Test/Idle on the second ``tck`` edge (``tms`` high on the
+       first) and must shift out IDCODE 0x14D58001, then the capture
+       value 0101 while loading MBIST; the MBIST register must read 0
+       at the start. MBIST started from the TAP with the kit's SRAM
+       model must pass, and with ``tests/models/sram_stuck_bit.v`` in
+       ``u_line_1`` must fail with exactly that macro's bit (0x080)
      - the stuck-bit run, which every call makes. Results are in
        ``runs/verification.rst``
    * - ``scripts/clock_tree.tcl``, ``make clock-check``

@@ -78,6 +78,7 @@ module mozarkite_xic_tb;
     int width;
     int height;
     int period;
+    int row_period;
     int start;
     int kind;
     int last_in;
@@ -95,6 +96,7 @@ module mozarkite_xic_tb;
       width = w;
       height = h;
       period = p;
+      row_period = p;
       kind = PROCESSED;
       raw = new[w * h];
       in_cycle = new[w * h];
@@ -487,8 +489,14 @@ module mozarkite_xic_tb;
     sb_q.push_back(f);
   endtask
 
+  // row_period separates the first rows, period the last two and the flush lines after them
+  function automatic int row_begin(frame_c f, int r);
+    if (r < f.height - 1) return f.start + r * f.row_period;
+    return f.start + (f.height - 2) * f.row_period + (r - f.height + 2) * f.period;
+  endfunction
+
   function automatic int frame_end(frame_c f);
-    return f.start + f.height * f.period;
+    return row_begin(f, f.height);
   endfunction
 
   // DRAM read stream
@@ -503,6 +511,11 @@ module mozarkite_xic_tb;
   int st_block_end = NEVER;
   int force_sof_pass = -1;
   int force_sof_index = -1;
+  int leave_out_pass = -1;
+  int leave_out_index = -1;
+  bit st_stop_at_pass_end = 0;
+  bit st_present_scheduled = 0;
+  int st_schedule[$];
   record_t rec_log[$];
   int pixels_consuming = 0;
   int max_lookahead = 0;
@@ -678,6 +691,8 @@ module mozarkite_xic_tb;
     // record stream
     if (st_valid && st_ready === 1'b1) begin
       record_t r;
+      if (st_present_scheduled && cycle != st_present_cycle)
+        fail($sformatf("scheduled record accepted at cycle %0d, offered at %0d", cycle, st_present_cycle));
       r.cycle = cycle;
       r.present = st_present_cycle;
       r.sof = st_sof;
@@ -691,9 +706,25 @@ module mozarkite_xic_tb;
       bit offer;
       offer = (next_cycle < st_block_start || next_cycle >= st_block_end);
       if (offer && st_percent < 100) offer = ($urandom_range(99, 0) < st_percent);
+      if (st_mode == 2) begin
+        if (st_schedule.size() > 0 && st_schedule[0] < next_cycle) begin
+          fail($sformatf("record for cycle %0d could not be offered in time", st_schedule[0]));
+          while (st_schedule.size() > 0 && st_schedule[0] < next_cycle) void'(st_schedule.pop_front());
+        end
+        offer = (st_schedule.size() > 0 && st_schedule[0] == next_cycle);
+        if (offer) void'(st_schedule.pop_front());
+      end
+      st_present_scheduled = (st_mode == 2);
       if (offer) begin
         logic [127:0] word;
         bit sof;
+        if (st_pass == leave_out_pass && st_index == leave_out_index) begin
+          st_index++;
+          if (st_index == geo_w * geo_h) begin
+            st_index = 0;
+            st_pass++;
+          end
+        end
         word = record_word(st_index);
         sof = (st_index == 0);
         if (st_pass == force_sof_pass && st_index == force_sof_index) sof = 1;
@@ -707,6 +738,10 @@ module mozarkite_xic_tb;
         if (st_index == geo_w * geo_h) begin
           st_index = 0;
           st_pass++;
+          if (st_stop_at_pass_end) begin
+            st_mode = 2;
+            st_stop_at_pass_end = 0;
+          end
         end
       end else begin
         st_valid <= 0;
@@ -763,13 +798,13 @@ module mozarkite_xic_tb;
     end
     if (drive_frame != null) begin
       int due;
-      due = drive_frame.start + drive_row * drive_frame.period + drive_col;
+      due = row_begin(drive_frame, drive_row) + drive_col;
       if (next_cycle > due) begin
         fail($sformatf("pixel source late for frame %0d", drive_frame.id));
         drive_frame = null;
       end
     end
-    if (drive_frame != null && next_cycle == drive_frame.start + drive_row * drive_frame.period + drive_col) begin
+    if (drive_frame != null && next_cycle == row_begin(drive_frame, drive_row) + drive_col) begin
       int p;
       p = drive_row * drive_frame.width + drive_col;
       pix_in_valid <= 1;
@@ -1152,11 +1187,13 @@ module mozarkite_xic_tb;
   int event_next = 0;
   int cursor = 0;
   bit skip_to_sof = 0;
+  int realign_from = 0;
   bit underflow_possible = 0;
   bit wb_lossy = 0;
   bit check_read_timing = 1;
   int identity_pixels = 0;
   int misaligned_frames = 0;
+  int identity_frames = 0;
   int lost_lag = 0;
   int lost_filt = 0;
   int max_latency = 0;
@@ -1177,6 +1214,12 @@ module mozarkite_xic_tb;
     end
     if (rec_log.size() < count) fail($sformatf("state records missing (%0d of %0d)", rec_log.size(), count));
   endtask
+
+  function automatic int next_sof(int from_cycle);
+    for (int i = cursor; i < rec_log.size(); i++)
+      if (rec_log[i].sof && rec_log[i].cycle >= from_cycle) return i;
+    return -1;
+  endfunction
 
   task automatic realign_cursor(int from_cycle);
     int i;
@@ -1342,6 +1385,7 @@ module mozarkite_xic_tb;
     expect_c e;
     expect_c trial;
     bit misaligned;
+    bit unaligned;
 
     n = f.width * f.height;
 
@@ -1355,7 +1399,15 @@ module mozarkite_xic_tb;
     if (event_next < event_q.size() && event_q[event_next].cycle < f.due) cut = event_q[event_next].cycle;
 
     if (f.kind == IGNORED) return;
-    if (skip_to_sof) realign_cursor(0);
+
+    // after a mismatch, a frame whose first pixel does not find the held st_sof record runs on identity records
+    unaligned = 0;
+    if (skip_to_sof && f.kind == PROCESSED) begin
+      int i;
+      i = next_sof(realign_from);
+      unaligned = (i < 0 || rec_log[i].cycle > f.in_cycle[0] - 5);
+    end
+    if (skip_to_sof && !unaligned) realign_cursor(realign_from);
 
     if (f.kind == DROPPED) begin
       wait_records(cursor + n);
@@ -1366,7 +1418,7 @@ module mozarkite_xic_tb;
 
     // records of this frame's pixels
     n_in = 0;
-    while (n_in < n && f.in_cycle[n_in] < cut) n_in++;
+    while (!unaligned && n_in < n && f.in_cycle[n_in] < cut) n_in++;
     wait_records(cursor + n_in);
     own = new[n];
     rec_index = new[n];
@@ -1385,6 +1437,7 @@ module mozarkite_xic_tb;
         ident[p] = 1;
         cursor++;
         skip_to_sof = 1;
+        realign_from = f.in_cycle[p];
         continue;
       end
       own[p] = rec_log[cursor].data;
@@ -1393,6 +1446,7 @@ module mozarkite_xic_tb;
       cursor++;
     end
     if (misaligned) misaligned_frames++;
+    if (unaligned) identity_frames++;
 
     // settings: the expected set first, then the other one allowed by timing
     settings_candidates(f, first, second, count, pending);
@@ -1447,7 +1501,7 @@ module mozarkite_xic_tb;
           if (late <= -5)
             fail($sformatf("frame %0d pixel %0d took the identity record although its record was accepted %0d clocks earlier",
                            f.id, p, -late));
-        end else if (late > -4) begin
+        end else if (late > -5) begin
           fail($sformatf("frame %0d pixel %0d used its record although that was accepted only %0d clocks earlier",
                          f.id, p, -late));
         end
@@ -1500,9 +1554,9 @@ module mozarkite_xic_tb;
                          b.sol, b.eol, b.eof));
         latency = b.cycle - f.in_cycle[k];
         if (latency > max_latency) max_latency = latency;
-        if (latency != 2 * f.period + 28)
+        if (b.cycle != row_begin(f, r + 2) + c + 28)
           fail($sformatf("frame %0d output pixel %0d: latency %0d clocks, expected %0d", f.id, k, latency,
-                         2 * f.period + 28));
+                         row_begin(f, r + 2) + c + 28 - f.in_cycle[k]));
         if (c == 0) line_first = b.cycle;
         if (c == f.width - 1) begin
           real rate;
@@ -1704,6 +1758,7 @@ module mozarkite_xic_tb;
     if (early_reads > 0)
       $display("%0d records of lines shorter than 1536 were taken before the previous frame's write-back landed",
                early_reads);
+    if (stale_reads > 0) $display("%0d records of 1536-pixel lines were read too soon after their write-back", stale_reads);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d failures)", errors);
     $finish;
@@ -2506,6 +2561,33 @@ module mozarkite_xic_tb;
     wait_scoreboard();
     if (misaligned_frames != 1) fail($sformatf("%0d misaligned frames, expected 1", misaligned_frames));
     expect_flags(5'b11000, 5'b00111, "after a misplaced st_sof");
+
+    // a record left out of the second of four frames, so that its last pixel takes the third frame's st_sof
+    // record: the third frame runs on identity records and the fourth aligns; the load clears the flags
+    configure(s);
+    t = frame_end(last) + 2 * 1872;
+    if (t < cycle + 40) t = cycle + 40;
+    leave_out_pass = st_pass + 1;
+    leave_out_index = 3000;
+    send_frames(4, t, 1536, 4, 1636, 0, 65535, last);
+    wait_scoreboard();
+    leave_out_pass = -1;
+    if (misaligned_frames != 2 || identity_frames != 1)
+      fail($sformatf("record left out: %0d misaligned and %0d unaligned frames, expected 2 and 1", misaligned_frames,
+                     identity_frames));
+    expect_flags(5'b01000, 5'b10111, "after a record left out");
+
+    // st_sof on a record of the last row, when the next frame's st_sof record is already stored
+    t = frame_end(last) + 2 * 1636;
+    if (t < cycle + 40) t = cycle + 40;
+    force_sof_pass = st_pass;
+    force_sof_index = 3 * 1536 + 700;
+    send_frames(3, t, 1536, 4, 1636, 0, 65535, last);
+    wait_scoreboard();
+    if (misaligned_frames != 3 || identity_frames != 2)
+      fail($sformatf("st_sof in the last row: %0d misaligned and %0d unaligned frames, expected 3 and 2",
+                     misaligned_frames, identity_frames));
+    expect_flags(5'b01000, 5'b10111, "after st_sof in the last row");
     finish_run();
   endtask
 
@@ -2665,6 +2747,118 @@ module mozarkite_xic_tb;
     send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
     wait_scoreboard();
     expect_flags(5'b00000, 5'b11111, "after MBIST during a load");
+
+    // pix_rst_n for 4 cycles, 1,000 cycles into a run and just after a rising edge; the macro model checks
+    // the idle clocks around A_BIST_EN
+    tap_ir(4'b1000, captured);
+    tap_dr(13, 1, out);
+    start_cycle = cycle;
+    begin
+      event_t ev;
+      ev.cycle = start_cycle;
+      ev.kind = EVENT_BIST;
+      event_q.push_back(ev);
+    end
+    wait_until_cycle(start_cycle + 1000);
+    @(posedge pix_clk);
+    #(period_ns / 8.0);
+    pix_rst_n = 0;
+    begin
+      event_t ev;
+      ev.cycle = cycle;
+      ev.kind = EVENT_PIX_RESET;
+      event_q.push_back(ev);
+    end
+    repeat (4) @(posedge pix_clk);
+    #(period_ns / 4.0);
+    pix_rst_n = 1;
+    tap_idle(4);
+    tap_dr(13, 0, out);
+    if (out[12:0] !== 13'd0) fail($sformatf("MBIST register reads %h after pix_rst_n during a run", out[12:0]));
+
+    // then frames, a whole run and frames again
+    send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
+    wait_scoreboard();
+    tap_dr(13, 1, out);
+    start_cycle = cycle;
+    begin
+      event_t ev;
+      ev.cycle = start_cycle;
+      ev.kind = EVENT_BIST;
+      event_q.push_back(ev);
+    end
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        tap_idle(20);
+        tap_dr(13, 0, out);
+        polls++;
+      end while (!out[0] && polls < 400);
+      if (!out[0]) fail("MBIST after pix_rst_n never reported done");
+      if (out[12:1] !== 12'd0) fail($sformatf("MBIST after pix_rst_n: fail bits %b", out[12:1]));
+    end
+    send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
+    wait_scoreboard();
+    expect_flags(5'b00000, 5'b11111, "after pix_rst_n during MBIST");
+    finish_run();
+  endtask
+
+  task automatic run_timing();
+    int w;
+    int h;
+    int p;
+    int t;
+    frame_c first;
+    frame_c lead;
+    frame_c long_frame;
+    frame_c last;
+    w = 12;
+    h = 4;
+    p = 76;
+    set_geometry(w, h, p);
+    st_stop_at_pass_end = 1;
+    power_on();
+    read_lag_terms();
+    check_read_timing = 0;
+    configure(set_x());
+
+    // the store runs empty after a frame, then each record of the next frame comes exactly 5 clocks before its pixel
+    t = cycle + 40;
+    send_frames(1, t, w, h, p, 0, 65535, first);
+    lead = new_frame(w, h, p);
+    fill_random(lead, 0, 65535);
+    send_frame(lead, frame_end(first));
+    for (int k = 0; k < w * h; k++) st_schedule.push_back(row_begin(lead, k / w) + k % w - 5);
+    wait_scoreboard();
+    if (rec_log.size() != 2 * w * h) fail($sformatf("%0d records accepted, expected %0d", rec_log.size(), 2 * w * h));
+    for (int k = 0; k < w * h && w * h + k < rec_log.size(); k++)
+      if (rec_log[w * h + k].cycle != lead.in_cycle[k] - 5) begin
+        fail($sformatf("record %0d accepted %0d clocks before its pixel", k, lead.in_cycle[k] - rec_log[w * h + k].cycle));
+        break;
+      end
+    expect_flags(5'b00000, 5'b11111, "after records 5 clocks ahead");
+
+    // the last two lines 30,000 clocks apart: flush lines at P and 2P, and the next frame 3P + 100 clocks after
+    // the last line is processed
+    st_mode = 1;
+    long_frame = new_frame(w, h, 30000);
+    long_frame.row_period = p;
+    fill_random(long_frame, 0, 65535);
+    send_frame(long_frame, cycle + 200);
+    send_frames(1, row_begin(long_frame, h - 1) + 3 * 30000 + 100, w, h, p, 0, 65535, last);
+    wait_scoreboard();
+    expect_flags(5'b00000, 5'b11111, "after a line period of 30,000 clocks");
+
+    // the longest line period, with the next frame in its 2P slot
+    long_frame = new_frame(w, h, 131071);
+    long_frame.row_period = p;
+    fill_random(long_frame, 0, 65535);
+    send_frame(long_frame, cycle + 200);
+    send_frames(1, row_begin(long_frame, h - 1) + 2 * 131071, w, h, p, 0, 65535, last);
+    wait_until_cycle(last.start);
+    wait_scoreboard();
+    expect_flags(5'b00000, 5'b11111, "after a line period of 131,071 clocks");
     finish_run();
   endtask
 
@@ -2726,6 +2920,7 @@ module mozarkite_xic_tb;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s seed %0d pix_clk %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "timing") watchdog_ns = 1.0e7;
     fork
       begin
         #(watchdog_ns);
@@ -2746,6 +2941,7 @@ module mozarkite_xic_tb;
       "frames": run_frames();
       "bist": run_bist();
       "random": run_random();
+      "timing": run_timing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -52,35 +52,58 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   assign A_DOUT = dout;
 
   // BIST port rule
-  reg      sampled = 1'b0;
-  reg      last_bist_en;
-  reg      last_enable;
-  realtime last_edge;
-  realtime bist_en_change;
+  // Every change of A_BIST_EN is held to the rule, clocked or asynchronous.
+  // A change belongs to the last edge at or before it, so one in the same
+  // instant as an edge is checked against that edge and the next in either
+  // event order. Changes up to the first edge are the power-up level
+  // settling and are not checked, because the enables sampled at that edge
+  // may still predate the reset.
+  reg      started = 1'b0;
+  reg      last_enable = 1'b0;
+  reg      pending = 1'b0;
+  reg      earlier = 1'b0;
+  reg      change_value;
+  reg      earlier_value;
+  realtime change_time;
+  realtime first_edge;
 
-  always @(posedge A_BIST_EN or negedge A_BIST_EN) begin
-    bist_en_change = $realtime;
+  always @(A_BIST_EN) begin
+    if (started && $realtime > first_edge) begin
+      if (pending && change_time != $realtime) begin
+        earlier = 1'b1;
+        earlier_value = change_value;
+      end
+      pending = 1'b1;
+      change_value = A_BIST_EN;
+      change_time = $realtime;
+    end
   end
 
-  // A change between edges comes from an asynchronous reset of the BIST
-  // controller, which abandons the run, so only clocked changes are held
-  // to the rule.
-  always @(posedge A_CLK) begin
-    if (sampled && A_BIST_EN !== last_bist_en && bist_en_change == last_edge) begin
+  always @(posedge A_CLK) begin : bist_rule
+    reg closing;
+    reg value;
+    closing = earlier || (pending && change_time != $realtime);
+    value = (pending && change_time != $realtime) ? change_value : earlier_value;
+    if (closing) begin
       if (last_enable) begin
-        $error("%m: memory enabled in the clock before A_BIST_EN changed to %b", A_BIST_EN);
+        $error("%m: memory enabled in the clock before A_BIST_EN changed to %b", value);
       end
       if (A_MEN || A_BIST_MEN) begin
-        $error("%m: memory enabled in the clock after A_BIST_EN changed to %b", A_BIST_EN);
+        $error("%m: memory enabled in the clock after A_BIST_EN changed to %b", value);
       end
     end
     if (A_BIST_EN && A_MEN) begin
       $error("%m: A_MEN high while A_BIST_EN is high");
     end
-    sampled <= 1'b1;
-    last_bist_en <= A_BIST_EN;
-    last_enable <= A_MEN | A_BIST_MEN;
-    last_edge = $realtime;
+    earlier = 1'b0;
+    if (change_time != $realtime) begin
+      pending = 1'b0;
+    end
+    if (!started) begin
+      started = 1'b1;
+      first_edge = $realtime;
+    end
+    last_enable = A_MEN | A_BIST_MEN;
   end
 
 endmodule
