@@ -145,7 +145,7 @@ module mozarkite_xic_tb;
   logic tms = 1;
   logic tdi = 0;
   wire tdo;
-  logic test_mode = 0;
+  logic test_mode = 1;
   logic scan_en = 0;
   logic [7:0] scan_in = 0;
   wire [7:0] scan_out;
@@ -1670,10 +1670,17 @@ module mozarkite_xic_tb;
 
   // power-on: every reset asserted together, clocks running
   task automatic power_on();
-    #(1.0);
+    // test_mode starts high, so the reset synchronizers are bypassed and
+    // every reset net falls when the resets are asserted. The simulator
+    // clears a register on that edge, and one on a gated clock would
+    // otherwise keep a random start value that silicon clears by the
+    // reset's level.
+    #(0.5);
     pix_rst_n = 0;
     ring_rst_n = 0;
     trst_n = 0;
+    #(0.5);
+    test_mode = 0;
     fork
       begin
         repeat (4) @(posedge pix_clk);
