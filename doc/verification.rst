@@ -27,7 +27,11 @@ write-back field, DRAM write and register read against its own
 arithmetic of the specification. It fails on an output, a field or a
 write that no frame explains, and it checks in every run that
 ``pix_out_valid``, ``st_ready`` and ``wb_valid`` stay low during
-``pix_rst_n``. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a
+``pix_rst_n``. At power-on ``test_mode`` stays high until the resets
+are asserted, so that every reset net falls past the bypassed
+synchronizers: the simulator clears a register on that edge, and one on
+a closed clock gate would otherwise keep a random start value that
+silicon clears by the reset's level. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a
 line of frames checked, identity pixels, misaligned frames and lost
 fields. The runs are listed in ``design.json`` with their seeds.
 
@@ -219,12 +223,9 @@ Sign-off checks
 equivalence, clock-domain crossings, timing in both modes at both
 corners, electrical limits, placement and routing, the power grid, IR
 drop, DRC and LVS. The RTL checks are recorded in
-``runs/verification.rst`` and the full runs on the routed block in
-``runs/route_first.rst``, ``runs/signoff_second.rst`` and, for the layout
-of the frozen RTL, ``runs/route_second.rst``. Every failing item stands
-in ``tb/pending`` with its figure. That is the one list of open items,
-since the testbench and its list are locked for changes of the released
-layout.
+``runs/verification.rst`` and each full run on the routed block in a
+record of its own, listed in ``runs/runs.rst``. Every failing item
+stands in ``tb/pending`` with its figure, the one list of open items.
 
 Own checks
 ----------
@@ -292,11 +293,12 @@ of the mean flip-flop arrival.
 Not verified yet
 ----------------
 
-The routed block predates the RTL freeze, so no check has run yet on a
-layout of the frozen RTL. The own BIST check fails on the routed netlist
-in Icarus and is not diagnosed, and the clock check reads estimated
-wire parasitics, not the sign-off SPEF.
-
 Resets together are tested at 12 chosen points of the clock crossings,
 not at every cycle of each crossing, and ``pix_rst_n`` alone is not swept
 over the cycles of a commit handshake.
+
+No run holds a sticky ``STATUS`` flag set across a BIST run, so that a
+run leaves the flags as they were is read from the RTL only. The BIST
+check bench releases ``trst_n`` half a ``tck`` period before an edge,
+never within the recovery window, so the safety of the TAP's direct
+release with ``tms`` high rests on the argument in ``rtl/tap_ctrl.sv``.
