@@ -152,7 +152,36 @@ set setup_margin 0.2
 set setup_floor 0.15
 set setup_short [expr {[sta::worst_slack_cmd max] * 1e9 < $setup_floor}]
 
-if {[llength $swaps] == 0 && [llength $isolated] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
+# Timing repair before routing can string rebuffer cells along a path: in
+# run signoff_r11, 26 of them took about 3 ns on the path from pix_in_sof to
+# u_pixel_input/processing, which sizing left 0.028 ns short. Runs of three
+# or more such buffers, each driving only the next, are taken out of the
+# paths under the floor. repair_timing's own buffer removal crashed there
+# (signal 11 in UnbufferMove), so the names are given to remove_buffers.
+proc rebuffer_runs {floor} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                      -slack_max [expr {$floor * 1e-9}]] {
+    set run {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set single [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] == 1}]
+      if {[string match *rebuffer* $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $single} {
+        lappend run $name
+        continue
+      }
+      if {[llength $run] >= 3} { lappend names {*}$run }
+      set run {}
+    }
+    if {[llength $run] >= 3} { lappend names {*}$run }
+  }
+  return [lsort -unique $names]
+}
+set rebuffers [expr {$setup_short ? [rebuffer_runs $setup_floor] : {}}]
+
+if {[llength $swaps] == 0 && [llength $isolated] == 0 && [llength $rebuffers] == 0 && !$setup_short && [sta::worst_slack_cmd min] * 1e9 >= $hold_floor} {
   puts "eco: nothing to change"
   file copy -force $::env(ODB) $::env(OUT)
   exit
@@ -162,7 +191,31 @@ source $::env(PROJECT_ROOT)/flow/macro_hold.tcl
 set macro_pins [macro_hold_pins $hold_margin]
 
 source $::env(PROJECT_ROOT)/flow/eco_route.tcl
+
+# The buffers go before incremental global routing starts, which stops on
+# a removed buffer's pins (GRT-0703). The nets that remain are then touched
+# once inside it, so that they are routed again with the other changes.
+set before_removal [net_state $block]
+set joined {}
+if {[llength $rebuffers] > 0} {
+  foreach name $rebuffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend joined [$net getName] }
+    }
+  }
+  puts "eco: [llength $rebuffers] rebuffer cells removed: $rebuffers"
+  remove_buffers {*}$rebuffers
+}
 eco_open
+set ::eco_before $before_removal
+foreach name [lsort -unique $joined] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 foreach {inst master} $swaps {
   puts "eco: [$inst getName] [[$inst getMaster] getName] to $master"
