@@ -124,3 +124,9 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        early 110 s, floorplan 3 s)
      - about 11.5 min, ``nice -n 10`` beside ``eco_trial_r10`` and the
        glitch simulation
+   * - fb75571
+     - ``ci: 5 passed, 0 failed`` (bench 264 s, model 5 s, flow 390 s,
+       early 106 s, floorplan 5 s)
+     - 12.9 min, ``nice -n 10`` beside the sign-off stage of
+       ``signoff_r11`` and ``eco_trial_r11``; later commits change only
+       documents, records and ``tb/pending``

@@ -408,3 +408,55 @@ both over the core.
      - 
      - 
      - 
+   * - ``rtl_trial_1``
+     - ``make signoff NUM_CORES=12`` from a clone of 884965f (record
+       repairs, line period, BIST enable, TAP reset)
+     - stopped in global routing: after the tree stage 610 endpoints,
+       every lookahead bit, missed setup by up to 0.759 ns before repair
+       (+0.005 ns after), since the write enables hung off the head and
+       the mismatch check; mended in 6b2f596
+     - +0.005 ns (tree stage, placement parasitics)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``rtl_trial_2``
+     - the same from a clone of 6b2f596
+     - stopped in detailed routing, once the bench found the read-margin
+       miss that f0a9420 mends; tree stage -0.026 ns on one endpoint
+       before repair, global route +0.038 ns, no overflow; crossings on
+       its placed database passed 12 of 12
+     - +0.038 ns (global route)
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
+   * - ``signoff_r11``
+     - ``make signoff NUM_CORES=12`` from a clean clone of 28ee251, the
+       repaired RTL of f0a9420 (``runs/signoff_r11.rst``)
+     - SIGNOFF FAIL: setup 0.023 ns short on one endpoint, and 27 clock
+       pins of the lag settings clock over 150 ps of slew at typical
+     - -0.023 ns func slow (extracted)
+     - -0.023 ns
+     - +0.062 ns fast
+     - 0 (global route)
+     - 0 markers
+     - 0.951 mm2
+     - 53.7% routed
+   * - ``eco_trial_r11``
+     - the eco stage's ``func_2`` step of fb75571 on a copy of
+       ``signoff_r11``'s database (``runs/eco_trial_r11.rst``)
+     - 26 rebuffer cells removed; ``signoff run --only
+       slack,electrical,clocks``: slack and electrical passed, clocks
+       failed as in ``signoff_r11``
+     - +0.053 ns func slow (extracted)
+     - 0 (setup)
+     - +0.063 ns fast
+     - 
+     - 
+     - 
+     - 
