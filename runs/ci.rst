@@ -128,5 +128,7 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
      - ``ci: 5 passed, 0 failed`` (bench 264 s, model 5 s, flow 390 s,
        early 106 s, floorplan 5 s)
      - 12.9 min, ``nice -n 10`` beside the sign-off stage of
-       ``signoff_r11`` and ``eco_trial_r11``; later commits change only
-       documents, records and ``tb/pending``
+       ``signoff_r11`` and ``eco_trial_r11``. Later commits change
+       documents, records and ``tb/pending``, and gather the bench's three
+       MBIST poll loops into one task, after which ``signoff run --only
+       lock,design,bench`` passed 17 of 17 items

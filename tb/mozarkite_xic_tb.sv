@@ -2598,18 +2598,9 @@ module mozarkite_xic_tb;
     finish_run();
   endtask
 
-  // starts MBIST with the instruction already loaded, waits for done; the halt is taken from the ports
-  task automatic bist_in_traffic(string where);
-    logic [63:0] out;
-    int start_cycle;
+  // polls the MBIST register until done, then checks the fail bits
+  task automatic bist_wait_done(string where, output logic [63:0] out);
     int polls;
-    out_break_cycle = NEVER;
-    ready_rise_cycle = NEVER;
-    ready_seen_low = 0;
-    out_line_open = 0;
-    break_watch = 1;
-    tap_dr(13, 1, out);
-    start_cycle = cycle;
     polls = 0;
     do begin
       tap_idle(20);
@@ -2618,6 +2609,20 @@ module mozarkite_xic_tb;
     end while (!out[0] && polls < 400);
     if (!out[0]) fail($sformatf("%s: never reported done", where));
     if (out[12:1] !== 12'd0) fail($sformatf("%s: fail bits %b", where, out[12:1]));
+  endtask
+
+  // starts MBIST with the instruction already loaded, waits for done; the halt is taken from the ports
+  task automatic bist_in_traffic(string where);
+    logic [63:0] out;
+    int start_cycle;
+    out_break_cycle = NEVER;
+    ready_rise_cycle = NEVER;
+    ready_seen_low = 0;
+    out_line_open = 0;
+    break_watch = 1;
+    tap_dr(13, 1, out);
+    start_cycle = cycle;
+    bist_wait_done(where, out);
     break_watch = 0;
     wait_cycles(10);
     if (out_break_cycle == NEVER) begin
@@ -2709,15 +2714,7 @@ module mozarkite_xic_tb;
         end
       end
       begin
-        int polls;
-        polls = 0;
-        do begin
-          tap_idle(20);
-          tap_dr(13, 0, out);
-          polls++;
-        end while (!out[0] && polls < 400);
-        if (!out[0]) fail("MBIST never reported done");
-        if (out[12:1] !== 12'd0) fail($sformatf("MBIST fail bits %b", out[12:1]));
+        bist_wait_done("MBIST", out);
         $display("MBIST done after about %0d clocks, fail bits %b", cycle - start_cycle, out[12:1]);
       end
     join
@@ -2794,17 +2791,7 @@ module mozarkite_xic_tb;
       ev.kind = EVENT_BIST;
       event_q.push_back(ev);
     end
-    begin
-      int polls;
-      polls = 0;
-      do begin
-        tap_idle(20);
-        tap_dr(13, 0, out);
-        polls++;
-      end while (!out[0] && polls < 400);
-      if (!out[0]) fail("MBIST after pix_rst_n never reported done");
-      if (out[12:1] !== 12'd0) fail($sformatf("MBIST after pix_rst_n: fail bits %b", out[12:1]));
-    end
+    bist_wait_done("MBIST after pix_rst_n", out);
     send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
     wait_scoreboard();
     expect_flags(5'b00000, 5'b11111, "after pix_rst_n during MBIST");
