@@ -17,112 +17,119 @@ scan.
 *Routed block after `make eco` in run `signoff_r9`, release 1.1
 (runs/runs.rst): the twelve macros in four rows with the two logic bands
 between them, cells coloured by unit and fill in grey (made by `make
-layout-image`, `scripts/placement_image.py`). The release 1.2 candidate
-of run `signoff_r10` is `doc/images/layout_r10.png`.*
+layout-image`, `scripts/placement_image.py`). The layout of the repaired
+RTL, run `signoff_r11`, is `doc/images/layout_r11.png`.*
 
 ## Status
 
 The figures in this section are those of the run records at commit
-cc9138c, and each names its run.
+f4a54e6, and each names its run.
 
-**Release 1.1 is the signed-off layout**, that of commit 476660f. Run
-`signoff_r9` was one `make signoff NUM_CORES=12 RECORD=1` from a clean
-clone of that commit with an empty build folder. It gave **SIGNOFF PASS**
-(29 checks passed; frozen, rebuilt, levels, faults and record not
-applicable), and every own check passed: four-state, scan shift through 8
-chains of 1,015 flip-flops, BIST from the TAP on the routed netlist with
-the stuck bit caught, floorplan check, clock check, hand-off views and IR
-maps (`runs/signoff_r9.rst`). `signoff run signoff/mozarkite_xic.toml
---release` on the same build folder, with the checkout at commit 38ac269
-(476660f plus records), gave SIGNOFF PASS with 30 checks passed and the
-record compared (run `release_1_1`, `runs/release_1_1.rst`). Commit
-476660f still builds that layout, and 38ac269 holds its record. Release
-1.0 was the layout of commit 246376b (run `signoff_r4`,
-`runs/release_1_0.rst`).
+**The RTL was repaired and is frozen again at commit f0a9420.** Five
+faults found by simulation at the ports are mended, each with a test
+that fails on the old RTL and passes on the new (`runs/rtl_repairs.rst`):
 
-**Release 1.2 is not signed off yet.** Its flow recovers clock-tree power
-and tie-cell area at the same outline, RTL and targets: the tree is sized
-by level (`sg13g2_buf_4` leaves, `sg13g2_buf_8` trunks), each tie cell
-serves up to eight pins within 30 um, data drivers over 0.75 ns at the
-slow corner are swapped up ahead of timing repair, and the goals
-`clock_power_mw` at most 20.7 and `power_mw` at most 151 stand in
-`signoff/mozarkite_xic.toml`. Its first full run, `signoff_r10` (clean
-`make signoff NUM_CORES=12 RECORD=1` of commit a48cf68, 210 minutes),
-gave **SIGNOFF FAIL** with 28 checks passed, on one macro pin's slew at
-the fast corner (`A_BIST_MEN` of `u_state_lo_1`, 0.391 ns against
-0.38 ns, behind a `sg13g2_buf_16` whose wire crosses 400 um of macro
-rows). Every other check, the goals and every own check passed
-(`runs/signoff_r10.rst`). The eco stage now gives such a pin a buffer of
-its own (commit 55419b4). Run `eco_trial_r10` ran that eco stage on a
-copy of `signoff_r10`'s database, and sign-off's electrical, slack and
-antenna checks then passed (setup +0.153 ns, hold +0.038 ns;
-`runs/eco_trial_r10.rst`); the other checks were not run on it. A clean
-`make signoff` of a commit that carries 55419b4, the release run and the
-documents brought to that run are the next steps.
+* after an `st_sof` mismatch the next frame was corrected with other
+  pixels' records and wrote wrong lag history back; a frame whose first
+  pixel misses the held record now runs on identity records without
+  `underflow`, and the store keeps the controller's usual lead while it
+  discards;
+* a record accepted five clocks before its pixel is now taken;
+* line periods are counted up to 131,071 clocks, and a longer one no
+  longer wedges the frame logic;
+* `A_BIST_EN` falls only with the memory enables idle on both sides, also
+  when `pix_rst_n` ends a BIST run;
+* `trst_n` releases the TAP directly, which follows `tms` from the first
+  `tck` edge, as IEEE 1149.1 has it.
 
-| Figure | Release 1.1 (`signoff_r9`) | Candidate (`signoff_r10`) |
+The checked macro model now holds every change of `A_BIST_EN` to the
+macro's rule, and the BIST check bench enters Run-Test/Idle on the
+second `tck` edge after `trst_n`. The specification, interface and
+integration notes state the repaired behaviour and thirteen cases that
+were open before. `signoff run --only lock,design,bench,coverage,mutants`
+passed at b4d63aa with twelve bench runs (the three known survivors of
+`runs/verification.rst` remain).
+
+**The layout of the repaired RTL is not signed off.** Run `signoff_r11`
+was one `make signoff NUM_CORES=12 RECORD=1` from a clean clone of
+commit 28ee251 (the bench commit b4d63aa was merged into the clone before
+its sign-off stage; no flow input differs). It gave **SIGNOFF FAIL** with
+27 checks passed, on two checks (`runs/signoff_r11.rst`):
+
+* `slack`: one endpoint misses setup by 0.023 ns at the slow corner,
+  `pix_in_sof` to `u_pixel_input/processing`, behind a string of 26
+  rebuffer cells that timing repair left before routing;
+* `clocks`: 27 clock pins of the lag unit's gated settings clock reach up
+  to 402 ps of slew at the typical corner, against 150 ps, because the
+  settings registers stand up to 530 um apart under one leaf buffer.
+
+The eco stage now takes such rebuffer strings out of the failing paths
+(commit fb75571). Run `eco_trial_r11` ran that eco step on a copy of
+`signoff_r11`'s database: it removed the 26 cells, and sign-off's slack
+and electrical checks then passed with setup +0.053 ns and hold
++0.063 ns (`runs/eco_trial_r11.rst`); the other checks were not run on
+it. The clock slew is not mended yet. A clean `make signoff` with both
+mends is the next step.
+
+**Release 1.1 is the last signed-off layout**, that of commit 476660f
+(run `signoff_r9`, SIGNOFF PASS with 29 checks passed; `signoff run
+--release` at 38ac269 passed 30, `runs/release_1_1.rst`). It carries the
+five faults above. Release 1.0 was the layout of commit 246376b
+(`runs/release_1_0.rst`). Run `signoff_r10` (commit a48cf68) tried the
+release 1.2 flow on the old RTL (SIGNOFF FAIL on one pin's slew,
+`runs/signoff_r10.rst`); that flow, with the tree sized by level and
+shared tie cells, is the one that built `signoff_r11`.
+
+| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r11`) |
 |---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed; slack and clocks failed |
 | `power_mw` over the virus window | 163.3 mW | 145.7 mW (goal at most 151) |
-| `clock_power_mw` | 34.5 mW | 17.5 mW (goal at most 20.7) |
-| Clock buffers, clock nets (`runs/power_groups_r10.rst`) | 22.43, 12.10 mW | 7.83, 9.65 mW |
-| Placed cells | 59,228 | 52,255 (6,973 fewer) |
-| Tie cells | 8,697 | 1,777 |
-| Standard-cell area | 1.038 mm2 | 0.945 mm2 |
-| Utilization, detailed placement and routed | 53.2%, 55.4% | 52.2%, 53.5% (rule 53%, floor 51%) |
-| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.153 ns |
-| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.038 ns |
-| Clock insertion, skew (own clock check) | 2.345, 0.298 ns | 2.579, 0.429 ns |
-| Macro clock pins against the flip-flops | -0.080 to +0.035 ns | -0.163 to +0.054 ns |
-| Clock slew, typical | 61.8 ps | 74.5 ps |
-| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
-| Glitch power, estimate (`runs/glitch_power_r9.rst`, `runs/glitch_power_r10.rst`) | 5.95 mW, 3.5% of 169.5 mW | 6.15 mW, 4.0% of 152.0 mW |
+| `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) |
+| Placed cells | 59,228 | 53,322 |
+| Standard-cell area | 1.038 mm2 | 0.951 mm2 |
+| Utilization, detailed placement and routed | 53.2%, 55.4% | 52.3%, 53.7% (rule 53%, floor 51%) |
+| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | -0.023 ns (+0.053 ns in `eco_trial_r11`) |
+| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.062 ns |
+| Clock slew, typical (limit 150 ps) | 61.8 ps | 402.1 ps |
+| Sign-off IR drop | 6.61 mV (0.55%) | 6.07 mV (0.51%) |
+| Own checks | all 7 passed | all 7 passed |
 
 `doc/integration.rst` and the *Power grid* section of `doc/floorplan.rst`
-describe release 1.1 (run `signoff_r9`), and `make check-docs` passes on
-that run's build folder. The outline, clock and
-tie-cell parts of `doc/floorplan.rst` describe the release 1.2 flow.
+still describe release 1.1 (run `signoff_r9`), whose build folder is gone
+from this machine, and are brought to a layout only once it is signed
+off.
 
-One item stays open in `tb/pending` (until release 1.1
-`signoff/pending`): the virus IR hot spots. They were lowered but not
-cleared after three attempts (`runs/ir_virus.rst`). On the layout of
-`signoff_r10` the state read repeaters above row B (one 50 um tile at 41
-times the mean power) stand 0.64 to 0.65 mV above the tiles north and
-south of them on VDD, and the north port buffers of the west channel's
-mouth 0.76 to 0.93 mV on VSS, while the drop meets its limits with margin
-(0.51% against 1.6%; own maps 0.64% and 0.61% at 1.25 times, against
-2%). Spreading those repeaters is the change not yet tried.
+Open items (`tb/pending`):
+
+* the setup miss and the clock slew of `signoff_r11` above;
+* the virus IR hot spots. They were lowered but not cleared after three
+  attempts (`runs/ir_virus.rst`): on `signoff_r10` the state read
+  repeaters above row B stood 0.64 to 0.65 mV above the tiles north and
+  south of them on VDD, and the north port buffers of the west channel's
+  mouth 0.76 to 0.93 mV on VSS, while the drop meets its limits with
+  margin. The maps of `signoff_r11` were not read for this yet.
 
 Other open or weak points:
 
-* the setup margin of `signoff_r10` is 3 ps over the hand-off's +0.15 ns,
-  on a path in `u_motion_detect`; a rerun may land on either side;
-* the clock check on the global-route database, with placement
-  parasitics, read 3.059 ns of insertion and one macro 0.214 ns early for
-  the tree of `signoff_r10`, over the limits, where the extracted figures
-  are 2.579 ns and 0.163 ns; the estimate is pessimistic by about 0.5 ns
-  on both trees;
-* the launch-clock lateness of the lag settings registers through their
-  clock gate was not measured again on the new tree;
-* glitch power is left out of sign-off's power figure (its activity has no
-  cell delays); the own timed simulation estimates it at 6.15 mW on
-  `signoff_r10`, which would put the virus power at about 152 mW, above
-  the 151 mW goal that sign-off judges without it.
+* no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
+  direct release is not simulated within the recovery window of a `tck`
+  edge (`doc/verification.rst`);
+* glitch power was estimated on `signoff_r10` only (6.15 mW, 4.0% of
+  152.0 mW timed); sign-off's power figure leaves it out;
+* the clock check on a global-route database reads about 0.5 ns more
+  insertion than the extracted figures.
 
-Fanout: in the eco stage OpenSTA counted up to 14 loads on
-`u_mbist/place19476/X` against the kit's 8, where sign-off counts 5. The
-other nine are antenna diodes, whose input OpenSTA counts as fanout and
-sign-off does not (`runs/fanout_count.rst`). The eco stage now counts
-fanout without them.
-
-CI (`.ci/run`) passed from a clean clone of commit cb1b96b with an empty
-HOME: 5 steps in 11.5 minutes (`runs/ci.rst`). CI does not run the clock
-tree or any stage after it.
+CI (`.ci/run`) passed from a clean clone of commit fb75571 with an empty
+HOME: 5 steps in 12.9 minutes (`runs/ci.rst`). The commits after it
+change documents, records and `tb/pending`, and gather three copies of
+the bench's MBIST poll loop into one task (the bench passed all twelve
+runs after it). CI does not run the clock tree or any stage after it.
 
 ## Targets and results
 
 Figures come from run `signoff_r9` (`runs/signoff_r9.rst`, commit
 476660f), the layout of release 1.1, unless the row names another run.
-The table above gives the release 1.2 candidate beside them. Each run is
+The table above gives the layout of the repaired RTL beside them. Each run is
 recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -156,14 +163,15 @@ fewest the specification allows, synthesis gives 43,805 cells (8,154
 flip-flops); `runs/unit_size.rst` lists them by unit. The kit's
 flip-flops all have a reset pin, so the flip-flops without a reset need
 tie cells (one each up to release 1.1, one for up to eight pins in the
-release 1.2 flow), and scan, the clock tree, repair and hold add the rest
+current flow), and scan, the clock tree, repair and hold add the rest
 of the placed cells.
 
 ## RTL freeze
 
-The RTL is frozen at commit 765b246. From there on an RTL change needs a
-reason from a report, a review or a failing test, and the change and its
-reason go in the commit message.
+The RTL is frozen at commit f0a9420, after the repairs of
+`runs/rtl_repairs.rst` (the first freeze was 765b246). From there on an
+RTL change needs a reason from a report, a review or a failing test, and
+the change and its reason go in the commit message.
 
 ## Tools
 
@@ -202,5 +210,5 @@ in `runs/`. `doc/integration.rst` and the *Power grid* section of
 `doc/floorplan.rst` describe the layout of release 1.1 (run
 `signoff_r9`), and `make check-docs BUILD=...` compares the run figures
 that they quote with a build folder (`runs/docs_check.rst`). The outline,
-clock-tree and tie-cell parts of `doc/floorplan.rst` describe the release
-1.2 flow.
+clock-tree and tie-cell parts of `doc/floorplan.rst` describe the
+current flow, that of runs `signoff_r10` and `signoff_r11`.
