@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/via_tr
                     flow/scan_replace.tcl
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl flow/tie_share.tcl
 PLACE_INPUTS := flow/config.mk flow/buffer_padding.tcl
-CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl flow/post_cts.tcl flow/slew_sizing.tcl flow/mode_hold.tcl flow/corners.tcl \
+CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/clock_reach.tcl flow/clock_sizing.tcl flow/post_cts.tcl flow/slew_sizing.tcl flow/mode_hold.tcl flow/corners.tcl \
               constraints/shift.sdc
 GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
 ROUTE_INPUTS := flow/decap.tcl

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/clock_fanout.tcl
+source $::env(PROJECT_ROOT)/flow/clock_reach.tcl
 source $::env(PROJECT_ROOT)/flow/clock_sizing.tcl
 source $::env(PROJECT_ROOT)/flow/clock_names.tcl
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
