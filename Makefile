@@ -102,7 +102,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 # acting only where the first left hold short. The final views and GDS of
 # the changed database come from a flow variant of their own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+ECO_INPUTS := flow/eco_retry.sh flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
               flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -122,11 +122,11 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline
 	  ODB=$$input ECO_WORK=$(ECO)/$$step $(ECO_ENV) \
 	    openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_$$step.log; \
 	  ODB=$$input OUT=$(ECO)/eco_$$step.odb SDC=constraints/$$mode.sdc ECO_WORK=$(ECO)/$$step $(ECO_ENV) \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO)/eco_$$step.log; \
+	    flow/eco_retry.sh $(ECO)/eco_$$step.log openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl; \
 	  input=$(ECO)/eco_$$step.odb; \
 	done; \
 	ODB=$$input OUT=$(ECO)/eco_antenna.odb ECO_WORK=$(ECO)/antenna $(ECO_ENV) \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/antenna_wire.tcl 2>&1 | tee $(ECO)/antenna_wire.log; \
+	  flow/eco_retry.sh $(ECO)/antenna_wire.log openroad -no_init -threads $(NUM_CORES) -exit flow/antenna_wire.tcl; \
 	cp $(ECO)/eco_antenna.odb $(ECO)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

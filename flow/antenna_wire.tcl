@@ -27,7 +27,7 @@ global_route -end_incremental
 set placed [wire_diodes $work/antenna_wire.rpt]
 check_placement
 set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
-route_block {*}$route_args
+route_block $work {*}$route_args
 puts "antenna: $placed diodes under wires, $count violations before"
 antenna_rounds $work $route_args
 filler_placement $::env(FILL_CELLS)

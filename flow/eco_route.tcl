@@ -29,34 +29,50 @@ proc eco_open {} {
 # The router can stop on a pin for which it finds no access point
 # (DRT-1231) next to cells that the change moved, although the pin had one
 # in the stage before: the SCD pin of u_state_store/port_read_enable[0] in
-# run signoff_r12, on a net that had lost its wires for a hold buffer. The
-# wires of every net with a pin within 2 um of that cell are then taken out
-# as well, and the route runs again, three times at most.
-proc route_block {args} {
+# run signoff_r12, on a net that had lost its wires for a hold buffer. A
+# second detailed_route in the same session reuses the stopped run's state
+# and leaves its shorts (1,137 violations on a copy of that database), so
+# the pin goes into the step's no_access.txt and the session ends with code
+# 3. The make recipe then runs the step again from its input, and here the
+# wires of every net with a pin within 2 um of each listed cell are taken
+# out before the session's first route.
+proc route_block {work args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set log ""
-    if {![catch {tee -variable log [list detailed_route {*}$args]} message]} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || ![llength $pins]} { error $message }
-    foreach {line pin} $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { error "eco: no instance $name" }
-      set box [$inst getBBox]
-      set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-      set cleared 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set pins_box [$net getTermBBox]
-        if {[$pins_box xMax] < [$box xMin] - $margin || [$pins_box xMin] > [$box xMax] + $margin} continue
-        if {[$pins_box yMax] < [$box yMin] - $margin || [$pins_box yMin] > [$box yMax] + $margin} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-      puts "eco: no access point for $pin, route $attempt; wires of $cleared nets around it taken out"
-    }
+  set listed $work/no_access.txt
+  if {[file exists $listed] && ![info exists ::listed_cleared]} {
+    set ::listed_cleared 1
+    set stream [open $listed]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $pins { clear_around $block $pin }
   }
+  set log ""
+  if {![catch {tee -variable log [list detailed_route {*}$args]} message]} return
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} { error $message }
+  set stream [open $listed a]
+  foreach {line pin} $pins { puts $stream $pin }
+  close $stream
+  puts "eco: no access point for [llength $pins] pins, listed in $listed"
+  exit 3
+}
+
+proc clear_around {block pin} {
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pins_box [$net getTermBBox]
+    if {[$pins_box xMax] < [$box xMin] - $margin || [$pins_box xMin] > [$box xMax] + $margin} continue
+    if {[$pins_box yMax] < [$box yMin] - $margin || [$pins_box yMin] > [$box yMax] + $margin} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: wires of $cleared nets around $pin taken out"
 }
 
 proc eco_close {work} {
@@ -84,7 +100,7 @@ proc eco_close {work} {
   # Antenna repair waits for the stage's last step (flow/antenna_wire.tcl):
   # each round costs a pass of the router, and a later step's routing can
   # undo it.
-  route_block -output_drc $work/route_drc.rpt -verbose 1
+  route_block $work -output_drc $work/route_drc.rpt -verbose 1
 
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -102,7 +118,7 @@ proc antenna_rounds {work route_args} {
   set count [check_antennas -report_file $work/antenna_0.rpt]
   for {set round 1} {$round <= 3 && $count > 0} {incr round} {
     repair_antennas
-    route_block {*}$route_args
+    route_block $work {*}$route_args
     set last $count
     set count [check_antennas -report_file $work/antenna_$round.rpt]
     puts "eco: antenna round $round, violations $last to $count"
