@@ -132,3 +132,7 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        documents, records and ``tb/pending``, and gather the bench's three
        MBIST poll loops into one task, after which ``signoff run --only
        lock,design,bench`` passed 17 of 17 items
+   * - a075306
+     - ``ci: 5 passed, 0 failed`` (bench 262 s, model 5 s, flow 424 s,
+       early 105 s, floorplan 2 s)
+     - 13.3 min, ``nice -n 10`` beside the eco stage of ``signoff_r12``
