@@ -4,7 +4,8 @@
 # flow/eco_route.tcl); this must come before the session's first
 # detailed_route, since the router writes its own copy of the wires back
 # over a via drawn after it has run once (run signoff_r6). The router's own
-# repair rounds then take what is left. The database is copied unchanged
+# repair rounds then take what is left, and a diode beside each gate that
+# they leave (gate_diodes) the rest. The database is copied unchanged
 # where no violation is found.
 
 set work $::env(ECO_WORK)
@@ -29,7 +30,14 @@ check_placement
 set route_args [list -output_drc $work/route_drc.rpt -verbose 1]
 route_block $work {*}$route_args
 puts "antenna: $placed diodes under wires, $count violations before"
-antenna_rounds $work $route_args
+set left [antenna_rounds $work $route_args]
+if {$left > 0} {
+  check_antennas -report_file $work/antenna_gates.rpt
+  set beside [gate_diodes $work/antenna_gates.rpt]
+  route_block $work {*}$route_args
+  set after [check_antennas -report_file $work/antenna_after.rpt]
+  puts "antenna: $beside diodes beside gates, violations $left to $after"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

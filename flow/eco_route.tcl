@@ -125,6 +125,64 @@ proc antenna_rounds {work route_args} {
     if {$count >= $last} break
   }
   puts "eco: antenna violations after the rounds: $count"
+  return $count
+}
+
+# The gates of a check_antennas report, as {net pin} pairs
+proc antenna_gates {report} {
+  set found {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [info exists pin]} {
+      if {[lsearch -exact $found [list $net $pin]] < 0} { lappend found [list $net $pin] }
+    }
+  }
+  close $stream
+  return $found
+}
+
+# A diode in the row of each gate that the rounds leave, abutting the
+# gate's cell, with the net's wires taken out so that the router joins
+# both on the gate's own Metal2 piece. A diode under a wire can end on
+# another piece once the net is routed again: in run signoff_r12 the
+# antenna step moved pix_rst_n, and its wire diode and the router's diode
+# were joined through Metal3, which left hold25216/A at 258 against 200 on
+# Metal2. Returns the number placed.
+proc gate_diodes {report} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_x [expr {round(0.48 * $dbu)}]
+  set placed 0
+  foreach violation [antenna_gates $report] {
+    lassign $violation name gate
+    set net [$block findNet $name]
+    set inst [$block findInst [string range $gate 0 [expr {[string last / $gate] - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} { puts "eco: no gate $gate on $name"; continue }
+    set box [$inst getBBox]
+    set spot ""
+    foreach lx [list [expr {[$box xMin] - [$diode getWidth]}] [$box xMax]] {
+      set spot [diode_spot $block $diode [expr {$lx + $pin_x}] [$box yMin] $dbu]
+      if {$spot ne ""} break
+    }
+    if {$spot eq ""} { puts "eco: no site beside $gate"; continue }
+    lassign $spot lx ly orient via_y spacers
+    foreach spacer $spacers { odb::dbInst_destroy $spacer }
+    set number 0
+    while {[$block findInst ANTENNA_GATE_$number] ne "NULL"} { incr number }
+    set cell [odb::dbInst_create $block $diode ANTENNA_GATE_$number]
+    $cell setOrient $orient
+    $cell setLocation $lx $ly
+    $cell setPlacementStatus FIRM
+    [$cell findITerm A] connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: gate diode [$cell getName] on $name beside $gate at [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]"
+    incr placed
+  }
+  global_connect
+  return $placed
 }
 
 # the violating nets and layers of a check_antennas report
