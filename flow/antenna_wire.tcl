@@ -34,6 +34,9 @@ set left [antenna_rounds $work $route_args]
 if {$left > 0} {
   check_antennas -report_file $work/antenna_gates.rpt
   set beside [gate_diodes $work/antenna_gates.rpt]
+
+  # the placer's grid takes in the new diodes here, or fill goes over them
+  check_placement
   route_block $work {*}$route_args
   set after [check_antennas -report_file $work/antenna_after.rpt]
   puts "antenna: $beside diodes beside gates, violations $left to $after"
