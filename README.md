@@ -23,7 +23,7 @@ RTL, run `signoff_r11`, is `doc/images/layout_r11.png`.*
 ## Status
 
 The figures in this section are those of the run records at commit
-f4a54e6, and each names its run.
+COMMIT, and each names its run.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
@@ -46,84 +46,74 @@ The checked macro model now holds every change of `A_BIST_EN` to the
 macro's rule, and the BIST check bench enters Run-Test/Idle on the
 second `tck` edge after `trst_n`. The specification, interface and
 integration notes state the repaired behaviour and thirteen cases that
-were open before. `signoff run --only lock,design,bench,coverage,mutants`
-passed at b4d63aa with twelve bench runs (the three known survivors of
-`runs/verification.rst` remain).
+were open before.
 
-**The layout of the repaired RTL is not signed off.** Run `signoff_r11`
-was one `make signoff NUM_CORES=12 RECORD=1` from a clean clone of
-commit 28ee251 (the bench commit b4d63aa was merged into the clone before
-its sign-off stage; no flow input differs). It gave **SIGNOFF FAIL** with
-27 checks passed, on two checks (`runs/signoff_r11.rst`):
+**The layout of the repaired RTL is signed off.** Run `signoff_r12`
+gave **SIGNOFF PASS** with 29 checks passed (`runs/signoff_r12.rst`). It
+was `make signoff NUM_CORES=12 RECORD=1` in a clean clone of d2b2c87 with
+an empty build folder, whose eco stage and sign-off were run again at
+later commits after three faults of the flow showed in it: a pin without
+access point in the eco route (a075306), an antenna that the step's
+diodes missed on `pix_rst_n` (adfd56e) and fill over the new diode
+(757e868). Only eco-stage inputs changed, so the earlier stages were
+kept; the antenna step was run again by hand from its input, as the
+record says. The clock slew of `signoff_r11` is mended by
+`flow/clock_reach.tcl` (107 ps worst against 150 ps), and setup passes
+at +0.014 ns. No release has been cut from this layout.
 
-* `slack`: one endpoint misses setup by 0.023 ns at the slow corner,
-  `pix_in_sof` to `u_pixel_input/processing`, behind a string of 26
-  rebuffer cells that timing repair left before routing;
-* `clocks`: 27 clock pins of the lag unit's gated settings clock reach up
-  to 402 ps of slew at the typical corner, against 150 ps, because the
-  settings registers stand up to 530 um apart under one leaf buffer.
-
-The eco stage now takes such rebuffer strings out of the failing paths
-(commit fb75571). Run `eco_trial_r11` ran that eco step on a copy of
-`signoff_r11`'s database: it removed the 26 cells, and sign-off's slack
-and electrical checks then passed with setup +0.053 ns and hold
-+0.063 ns (`runs/eco_trial_r11.rst`); the other checks were not run on
-it. The clock slew is not mended yet. A clean `make signoff` with both
-mends is the next step.
-
-**Release 1.1 is the last signed-off layout**, that of commit 476660f
+**Release 1.1 is the last released layout**, that of commit 476660f
 (run `signoff_r9`, SIGNOFF PASS with 29 checks passed; `signoff run
 --release` at 38ac269 passed 30, `runs/release_1_1.rst`). It carries the
-five faults above. Release 1.0 was the layout of commit 246376b
-(`runs/release_1_0.rst`). Run `signoff_r10` (commit a48cf68) tried the
-release 1.2 flow on the old RTL (SIGNOFF FAIL on one pin's slew,
-`runs/signoff_r10.rst`); that flow, with the tree sized by level and
-shared tie cells, is the one that built `signoff_r11`.
+five RTL faults above. Release 1.0 was the layout of commit 246376b
+(`runs/release_1_0.rst`).
 
-| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r11`) |
+| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r12`) |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed; slack and clocks failed |
-| `power_mw` over the virus window | 163.3 mW | 145.7 mW (goal at most 151) |
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| `power_mw` over the virus window | 163.3 mW | 145.8 mW (goal at most 151) |
 | `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) |
-| Placed cells | 59,228 | 53,322 |
-| Standard-cell area | 1.038 mm2 | 0.951 mm2 |
-| Utilization, detailed placement and routed | 53.2%, 55.4% | 52.3%, 53.7% (rule 53%, floor 51%) |
-| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | -0.023 ns (+0.053 ns in `eco_trial_r11`) |
-| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.062 ns |
-| Clock slew, typical (limit 150 ps) | 61.8 ps | 402.1 ps |
-| Sign-off IR drop | 6.61 mV (0.55%) | 6.07 mV (0.51%) |
-| Own checks | all 7 passed | all 7 passed |
-
-`doc/integration.rst` and the *Power grid* section of `doc/floorplan.rst`
-still describe release 1.1 (run `signoff_r9`), whose build folder is gone
-from this machine, and are brought to a layout only once it is signed
-off.
+| Placed cells | 59,228 | 53,364 |
+| Standard-cell area | 1.038 mm2 | 0.952 mm2 |
+| Utilization, routed | 55.4% | 53.7% |
+| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns |
+| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns |
+| Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps |
+| Clock skew, sign-off's figure | | 0.691 ns |
+| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
 
 Open items (`tb/pending`):
 
-* the setup miss and the clock slew of `signoff_r11` above;
 * the virus IR hot spots. They were lowered but not cleared after three
-  attempts (`runs/ir_virus.rst`): on `signoff_r10` the state read
-  repeaters above row B stood 0.64 to 0.65 mV above the tiles north and
-  south of them on VDD, and the north port buffers of the west channel's
-  mouth 0.76 to 0.93 mV on VSS, while the drop meets its limits with
-  margin. The maps of `signoff_r11` were not read for this yet.
+  attempts (`runs/ir_virus.rst`), while the drop meets its limits with
+  margin. The maps of `signoff_r11` and `signoff_r12` were not read
+  for them.
 
 Other open or weak points:
 
+* setup has +0.014 ns at the slow corner in `func`, short of the
+  +0.15 ns that the hand-off asks for; the worst endpoint is
+  `u_state_store/unserved[10]`, whose decrement follows the pixel
+  decision in the same clock;
+* the clock repeaters leave `u_lag_removal/decay[29]` 0.44 ns after the
+  mean clock arrival (slow, `shift`), and sign-off's clock skew figure
+  is 0.691 ns, above the 0.6 ns budget of `doc/floorplan.rst`;
+* `doc/integration.rst` and the *Power grid* section of
+  `doc/floorplan.rst` still describe release 1.1 (run `signoff_r9`);
 * no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
   direct release is not simulated within the recovery window of a `tck`
   edge (`doc/verification.rst`);
-* glitch power was estimated on `signoff_r10` only (6.15 mW, 4.0% of
-  152.0 mW timed); sign-off's power figure leaves it out;
+* glitch power is an estimate outside sign-off: 6.52 mW (4.3% of
+  152.4 mW timed) on `signoff_r11` (`runs/glitch_power_r11.rst`), which
+  would put the virus power above the 151 mW goal that sign-off judges
+  on zero-delay activity;
 * the clock check on a global-route database reads about 0.5 ns more
   insertion than the extracted figures.
 
-CI (`.ci/run`) passed from a clean clone of commit fb75571 with an empty
-HOME: 5 steps in 12.9 minutes (`runs/ci.rst`). The commits after it
-change documents, records and `tb/pending`, and gather three copies of
-the bench's MBIST poll loop into one task (the bench passed all twelve
-runs after it). CI does not run the clock tree or any stage after it.
+CI (`.ci/run`) passed from a clean clone of commit a075306 with an empty
+HOME: 5 steps in 13.3 minutes (`runs/ci.rst`). The commits after it
+change the eco stage's antenna step (which CI does not run), records,
+documents and `tb/pending`. CI does not run the clock tree or any stage
+after it.
 
 ## Targets and results
 
