@@ -464,8 +464,8 @@ both over the core.
      - ``make signoff NUM_CORES=12`` in a clean clone of d2b2c87, its
        eco stage and sign-off again at a075306 and 757e868
        (``runs/signoff_r12.rst``)
-     - SIGNOFF PASS, 29 passed; clock slew 107 ps at typical; sign-off's
-       clock skew figure 0.691 ns
+     - SIGNOFF PASS, 29 passed; clock slew 107 ps at typical; the own
+       clock check failed on 0.692 ns of skew against 0.6 ns
      - +0.014 ns func slow (extracted)
      - 0
      - +0.063 ns fast

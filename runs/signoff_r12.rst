@@ -155,8 +155,47 @@ the +0.15 ns that the hand-off asks for. The worst setup path ends at
 Own checks
 ----------
 
-The own checks that ``make signoff`` runs after sign-off were still
-running when this record was first written.
+``make signoff`` ran every own check on this layout and ended with
+``make signoff: failed: clock-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make four-state`` (final netlist)
+     - PASS, no unknown control output in 1,591 ``pix_clk``, 271
+       ``ring_clk`` and 343 ``tck`` samples
+   * - ``make scan-shift``
+     - PASS, 8 chains of 1,017 to 1,018 flip-flops (8,137)
+   * - ``make bist-netlist``
+     - PASS, done after 46.2 us in 17 polls with fail 000; ``u_line_1``
+       stuck gave 080
+   * - ``make check-floorplan``
+     - clean; utilization 52.3% after detailed placement
+   * - ``make clock-check``
+     - **FAIL**, skew 0.692 ns against 0.6 ns (``pix_clk`` in ``func``
+       and ``tck`` in ``shift``, slow); worst insertion 2.976 ns against
+       3.0 ns (``tck``, ``shift``, slow); macros -0.086 to +0.041 ns
+       against the mean flip-flop arrival, within plan
+   * - ``make views``
+     - PASS, 19 views, 308 abstract pins, 6 models within 20 ps of the
+       block at every port
+   * - ``make ir-maps``
+     - PASS, 0.644% (VDD, 7.73 mV) and 0.623% (VSS, 7.47 mV) at 1.25 times
+       the virus power, against 2% (``doc/images/ir_r12_VDD.png``,
+       ``ir_r12_VSS.png``)
+
+The clock check fails on the skew that the repeaters of
+``flow/clock_reach.tcl`` brought: the far lag settings registers are now
+within the slew limit but arrive about 0.44 ns after the mean, since the
+leaf still drives about 1,000 um of wire ahead of each repeater and the
+tree builder did not balance that branch. In ``signoff_r11`` the skew was
+0.416 ns. A tree that sees both groups, for example a copy of the
+settings clock gate placed among the far registers before the tree is
+built, is the mend not yet tried. Sign-off's clock items, hold and setup
+pass with this skew. The layout picture is ``doc/images/layout_r12.png``
+(``scripts/placement_image.py`` on the run's ``6_final.def``).
 
 Not done
 --------

@@ -17,8 +17,8 @@ scan.
 *Routed block after `make eco` in run `signoff_r9`, release 1.1
 (runs/runs.rst): the twelve macros in four rows with the two logic bands
 between them, cells coloured by unit and fill in grey (made by `make
-layout-image`, `scripts/placement_image.py`). The layout of the repaired
-RTL, run `signoff_r11`, is `doc/images/layout_r11.png`.*
+layout-image`, `scripts/placement_image.py`). The signed-off layout of
+the repaired RTL, run `signoff_r12`, is `doc/images/layout_r12.png`.*
 
 ## Status
 
@@ -78,7 +78,7 @@ five RTL faults above. Release 1.0 was the layout of commit 246376b
 | Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns |
 | Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns |
 | Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps |
-| Clock skew, sign-off's figure | | 0.691 ns |
+| Clock skew, own check (limit 0.6 ns) | 0.298 ns | 0.692 ns, FAIL |
 | Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
 
 Open items (`tb/pending`):
@@ -94,9 +94,12 @@ Other open or weak points:
   +0.15 ns that the hand-off asks for; the worst endpoint is
   `u_state_store/unserved[10]`, whose decrement follows the pixel
   decision in the same clock;
-* the clock repeaters leave `u_lag_removal/decay[29]` 0.44 ns after the
-  mean clock arrival (slow, `shift`), and sign-off's clock skew figure
-  is 0.691 ns, above the 0.6 ns budget of `doc/floorplan.rst`;
+* **the own clock check fails** on `signoff_r12`: skew 0.692 ns against
+  the 0.6 ns limit (`pix_clk` in `func`, `tck` in `shift`, slow corner),
+  with worst insertion 2.976 ns against 3.0 ns. The clock repeaters leave
+  the far lag settings registers about 0.44 ns after the mean arrival
+  (`u_lag_removal/decay[29]`). The other six own checks pass
+  (`runs/signoff_r12.rst`);
 * `doc/integration.rst` and the *Power grid* section of
   `doc/floorplan.rst` still describe release 1.1 (run `signoff_r9`);
 * no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
