@@ -184,7 +184,7 @@ because pdngen cut a nearer inner ring at every macro of rows A and D.
 East and west it is 0.8 um off the core. It joins every stripe along the
 north and south edges. The pins there are on Metal2 and Metal4, and on
 Metal3 at the east and west edges, so the ring blocks none of them. In
-the layout of run ``signoff_r9`` the VSS ring has no TopMetal1 sides of
+the layout of run ``signoff_r12`` the VSS ring has no TopMetal1 sides of
 its own, and its Metal5 sides end on the outermost VSS stripes, which
 close it.
 
@@ -197,7 +197,7 @@ the macro, which they do not see. ``flow/via_trim.tcl`` takes out every
 rail stack under a Metal5 strap, and the rail keeps its stacks at the
 other stripes of its net. It also removes the Metal5 pads that pdngen
 leaves without a cut where a stripe overlaps a rail's end by less than
-eight columns need. In run ``signoff_r9`` it took out 141 stacks and 86
+eight columns need. In run ``signoff_r12`` it took out 141 stacks and 86
 pads, and the rails kept 12,355 stacks on VDD and 12,681 on VSS.
 Nothing is drawn on TopMetal2, which belongs to the chip.
 
@@ -208,11 +208,11 @@ analysis is fed only there. ``make power-sources`` writes the pad centres
 into the ``[power]`` table of ``signoff/mozarkite_xic.toml``.
 
 The limit is 2% at 1.25 times the virus power, which is 1.6% (19 mV of
-1.2 V) at the virus power itself. The estimate below takes the sign-off
-power of run ``signoff_r9``, 163.3 mW, 136.0 mA a rail. The three north
-pads carry about 70% of it (``doc/integration.rst``, *Power*), about
-32 mA each. The kit's sheet and cut resistances give the grid the
-following values.
+1.2 V) at the virus power itself. The sign-off power of run
+``signoff_r12`` is 145.8 mW, 121.5 mA a rail, and the three north pads
+carry about 70% of it (``doc/integration.rst``, *Power*). The estimate
+below takes 32 mA a north pad, more than any of them carries. The kit's
+sheet and cut resistances give the grid the following values.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +246,11 @@ a 12 um pad through the depth of row A (191 um) and on to 900 um, a
 north pad's current drops 32 mA / pi x (0.18 x ln(191/12) + 0.28 x
 ln(900/191)) = 9.5 mV.
 
-Shared by the stacks counted above, a rail's current is about 11 uA a
-stack, which drops 0.11 mV in its 10.5 ohm. The drop grows with the
-local current, so where the cells draw ten times the mean the stacks add
-about 1.1 mV, and with four columns (21 ohm) they added twice that.
+Shared by the stacks counted above, the rail current that goes with
+32 mA a north pad is about 11 uA a stack, which drops 0.11 mV in its
+10.5 ohm. The drop grows with the local current, so where the cells draw
+ten times the mean the stacks add about 1.1 mV, and with four columns
+(21 ohm) they added twice that.
 Between two stacks of its net, 35 um apart, a rail at the mean current
 drops 11 uA x 35 um x 0.31 ohm/um / 8 = 0.015 mV at the midpoint.
 
@@ -264,18 +265,20 @@ the edge through 35 um of Metal5 (1.1 ohm), which about halves the
 resistance from the pads to the channel mouths, where the north port
 buffers sit.
 
-The estimate is 9.5 + 0.1 = 9.6 mV (0.80%) at the virus power and
+The estimate is 9.5 + 0.1 = 9.6 mV (0.80%) at 32 mA a north pad and
 12.0 mV (1.0%) at 1.25 times, with about 1 mV more where cells crowd.
-Run ``signoff_r9`` measured less. Sign-off's IR check gives a worst
-drop of 6.61 mV (0.55%) on VDD and 6.17 mV (0.51%) on VSS, 1.27 and
-1.30 mV above the mean drop, and the own maps at 1.25 times give 0.696%
-(8.36 mV) on VDD and 0.645% (7.74 mV) on VSS. The estimate is about
-1.45 times sign-off's worst drop. About half of the difference is the
-load, which the estimate carries out to 900 um in full although it is
-spread over the area (32 mA x 0.28 / (2 pi) = 1.4 mV), and the estimate
-is kept as a bound. Sign-off's worst point on VDD lies at the state
-read's repeaters above row B (``runs/ir_virus.rst``), and its excess over
-the mean is what the stack term gives at about ten times the mean
+About half of the estimate's excess over a measured drop at that pad
+current is the load, which the estimate carries out to 900 um in full
+although it is spread over the area (32 mA x 0.28 / (2 pi) = 1.4 mV),
+and the estimate is kept as a bound.
+
+Run ``signoff_r12`` draws less current than the estimate and measured
+less. Sign-off's IR check gives a worst drop of 6.12 mV (0.51%) on VDD
+and 5.96 mV (0.50%) on VSS, 1.36 and 1.62 mV above the mean drop, and
+the own maps at 1.25 times give 0.644% (7.73 mV) on VDD and 0.623%
+(7.47 mV) on VSS. Sign-off's worst point on VDD lies at the state read's
+repeaters above row B (``runs/ir_virus.rst``), and its excess over the
+mean is what the stack term gives at more than ten times the mean
 current.
 
 Clocks

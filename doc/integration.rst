@@ -9,11 +9,13 @@ corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
 SRAM model at -55 C) in two modes, ``func`` and ``shift``, and its views
 are also written at the typical corner (1.20 V, 25 C).
 
-The notes describe release 1.1, the layout of run ``signoff_r9`` of
-commit 476660f. Unless a figure names another run, it comes from that
-run and was printed from its build folder by
-``scripts/integration_figures.py``. ``make check-docs`` compares every
-figure here with a build folder.
+The notes describe the layout of run ``signoff_r12``, which is signed
+off (``runs/signoff_r12.rst``), although its clock skew is above what
+the plan allows the tree (*Clocks* below). Release 1.1, the layout of run
+``signoff_r9``, is the last released layout. Unless a figure names
+another run, it comes from run ``signoff_r12`` and was printed from its
+build folder by ``scripts/integration_figures.py``.
+``make check-docs`` compares every figure here with a build folder.
 
 Outline and pins
 ----------------
@@ -80,15 +82,15 @@ The checks are the following:
   top's ports, and the supply pins lie on TopMetal1 alone;
 * after the SPEF is read, every net with a load carries parasitics. A
   driver whose net has no other pin has no wire to extract and is listed
-  instead (289 dummy clock loads and the 11 unread inputs
-  ``st_data[127:117]`` in run ``signoff_r9``). The clock buffers that
+  instead (274 dummy clock loads and the 11 unread inputs
+  ``st_data[127:117]`` in run ``signoff_r12``). The clock buffers that
   the tree adds under kept modules, and their nets, are renamed without
-  '/' (211 each), because a '/' inside a flat name would not match the
+  '/' (218 each), because a '/' inside a flat name would not match the
   names in the SPEF;
 * every model is timed against the block at its corner and mode (see
   *Timing models*).
 
-In run ``signoff_r9`` the checks found 19 views and 308 abstract pins
+In run ``signoff_r12`` the checks found 19 views and 308 abstract pins
 equal to the ports (2 of them supplies on TopMetal1), and 6 models
 within 20 ps of the block at every port.
 
@@ -105,7 +107,7 @@ without driving cells and derates, and must agree within 20 ps. The
 model's arcs are computed from the same netlist, parasitics and
 constraints, and its only approximation is the output driver's load
 table, which it interpolates at the chip's load. That residual was
-7 ps at most in run ``signoff_r9``. 20 ps is about three times the
+8 ps at most in run ``signoff_r12``. 20 ps is about three times the
 residual and less than half the 50 ps hold uncertainty, so a wrong arc is
 caught before it could use up the margin that the constraints keep for
 hold.
@@ -123,23 +125,24 @@ hand-off SDC (with its driving cells and derates) it reads optimistic
 against the block. The chip must keep the following margins on paths
 that it times against the model, or keep to the port budgets, which the
 block's own sign-off meets with derate. Values are in ns, the worst over
-all ports, and come from ``make views`` in run ``signoff_r9``.
+all ports, and come from ``make views`` in run ``signoff_r12``.
 
-======================  =====  =====  ===============  =====================  ===========================
-Corner and mode         Setup  Hold   Clock-to-output  Early clock-to-output  Early, constraints as written
-======================  =====  =====  ===============  =====================  ===========================
-slow, ``func``          0.285  0.228  0.055            0.052                  0.082
-slow, ``shift``         0.404  0.253  0.042            0.065                  0.097
-typical, ``func``       0.175  0.137  0.029            0.044                  0.060
-typical, ``shift``      0.242  0.158  0.026            0.053                  0.071
-fast, ``func``          0.113  0.086  0.015            0.042                  0.050
-fast, ``shift``         0.149  0.105  0.015            0.049                  0.058
-======================  =====  =====  ===============  =====================  ===========================
+==================  =====  =====  ===============  =====================  =============================
+Corner and mode     Setup  Hold   Clock-to-output  Early clock-to-output  Early, constraints as written
+==================  =====  =====  ===============  =====================  =============================
+slow, ``func``      0.334  0.230  0.052            0.041                  0.071
+slow, ``shift``     0.420  0.278  0.041            0.056                  0.085
+typical, ``func``   0.202  0.137  0.028            0.035                  0.050
+typical, ``shift``  0.256  0.171  0.025            0.048                  0.065
+fast, ``func``      0.126  0.087  0.018            0.032                  0.040
+fast, ``shift``     0.160  0.113  0.017            0.043                  0.052
+==================  =====  =====  ===============  =====================  =============================
 
 The last column is the early clock-to-output under the constraints the
-model was written with. The largest setup margins are at ``pix_in_valid``
-(``pix_in_sof`` at the fast corner) in ``func`` and at ``scan_en`` in
-``shift``, whose fanout is the whole scan enable tree.
+model was written with. The largest setup margins are at ``pix_in_sof``
+in ``func`` and at ``pix_rst_n`` in ``shift``. ``pix_in_sof`` starts the
+path with the least setup slack in sign-off, and in ``shift``
+``pix_rst_n`` drives the whole reset tree of the ``pix_clk`` domain.
 
 Pins and budgets
 ----------------
@@ -236,18 +239,20 @@ in the same way.
 Corner   ``pix_clk`` mean (ns)   ``pix_clk`` range (ns)  ``ring_clk`` mean  ``tck`` mean, ``func``
                                                                             and ``shift``
 =======  ======================  ======================  =================  ======================
-slow     1.992                   1.775 to 2.130          1.307              2.190, 2.146
-typical  1.294                   1.148 to 1.387          0.833              1.357, 1.411
-fast     0.899                   0.792 to 0.973          0.561              0.920, 0.990
+slow     2.315                   2.037 to 2.776          1.308              2.499, 2.456
+typical  1.469                   1.294 to 1.791          0.818              1.539, 1.580
+fast     0.989                   0.872 to 1.220          0.542              1.036, 1.079
 =======  ======================  ======================  =================  ======================
 
 The mean is the midpoint of the early and late arrival at each
 flip-flop, averaged over the flip-flops with the macros left out, as the
-sessions of ``make views`` print it in run ``signoff_r9``. The range is
+sessions of ``make views`` print it in run ``signoff_r12``. The range is
 the earliest and latest arrival at a register without derate, from the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
 models. The limit is 3.0 ns
-of insertion and 0.6 ns of skew.
+of insertion and 0.6 ns of skew. This layout exceeds the skew limit,
+because the lag unit's settings registers in the north band are clocked
+late behind the repeaters of their gated clock (``runs/signoff_r12.rst``).
 
 Resets
 ------
@@ -292,9 +297,9 @@ and ``ring_clk`` roots select ``tck``, the reset synchronizers are
 bypassed and the scan ports are ungated.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` at the 25 MHz of ``tck``. The chains are stitched in
-placement order, and in run ``signoff_r9`` each of the eight chains
-holds 1,015 flip-flops, 8,120 in all (``make scan-shift``), so a full
-load takes 1,015 shift clocks.
+placement order, and in run ``signoff_r12`` the eight chains hold
+1,017 to 1,018 flip-flops, 8,137 in all (``make scan-shift``), so a full
+load takes 1,018 shift clocks.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 
@@ -320,7 +325,7 @@ The TAP follows ``tms`` from the first rising edge of ``tck`` after
 recommends. ``tdo`` is launched on the rising edge of ``tck``, and the
 chip's TAP chain must retime it to the falling edge at its own pin. A
 BIST run uses ``pix_clk``, which must be running, and halts the pixel
-path until it ends. On the netlist of run ``signoff_r9`` a run ends
+path until it ends. On the netlist of run ``signoff_r12`` a run ends
 after 46.2 us with every fail bit low (``make bist-netlist``).
 
 Power
@@ -333,27 +338,27 @@ edge, and the two pads of a pair are 5.5 um apart. Three lie on the north edge o
 and 2/3. The centres are the points of ``[power]`` in
 ``signoff/mozarkite_xic.toml`` (``make power-sources``).
 
-The currents are those of the sign-off IR analysis of run ``signoff_r9``
-at the virus power of 163.3 mW (136.0 mA a rail at 1.20 V), taken over the
+The currents are those of the sign-off IR analysis of run ``signoff_r12``
+at the virus power of 145.8 mW (121.5 mA a rail at 1.20 V), taken over the
 virus window of the workload run. Each is the sum
 of the solver's branch currents that leave the pad, and the five sum to
 the rail's current. The drop is linear in the load, so at 1.25 times the
 virus power each current is 1.25 times as large.
 
-====  ======  ========  ========  ===========  ==============
-Rail  Edge    x (um)    y (um)    Current, mA  At 1.25 x, mA
-====  ======  ========  ========  ===========  ==============
-VDD   north   700.58    1,857.32  31.4         39.2
-VDD   north   1,400.58  1,857.32  32.4         40.5
-VDD   north   2,100.58  1,857.32  30.0         37.6
-VDD   south   945.58    10.00     21.4         26.7
-VDD   south   1,855.58  10.00     20.8         26.0
-VSS   north   683.08    1,857.32  32.8         41.0
-VSS   north   1,383.08  1,857.32  34.3         42.9
-VSS   north   2,118.08  1,857.32  31.0         38.8
-VSS   south   928.08    10.00     19.2         24.0
-VSS   south   1,873.08  10.00     18.6         23.3
-====  ======  ========  ========  ===========  ==============
+====  =====  ========  ========  ===========  =============
+Rail  Edge   x (um)    y (um)    Current, mA  At 1.25 x, mA
+====  =====  ========  ========  ===========  =============
+VDD   north  700.58    1,857.32  27.4         34.2
+VDD   north  1,400.58  1,857.32  29.1         36.4
+VDD   north  2,100.58  1,857.32  27.4         34.2
+VDD   south  945.58    10.00     18.7         23.4
+VDD   south  1,855.58  10.00     18.8         23.5
+VSS   north  683.08    1,857.32  28.3         35.4
+VSS   north  1,383.08  1,857.32  30.8         38.5
+VSS   north  2,118.08  1,857.32  28.4         35.6
+VSS   south  928.08    10.00     16.9         21.1
+VSS   south  1,873.08  10.00     16.9         21.2
+====  =====  ========  ========  ===========  =============
 
 The north pads carry 69% of VDD and 72% of VSS, because three of the
 five pads are there and band N holds the lag multipliers.
@@ -361,9 +366,9 @@ five pads are there and band N holds the lag multipliers.
 The static IR limit is 2% at 1.25 times the virus power, which the block
 checks as 1.6% at the virus power, fed only at its pads. Because the
 drops of the levels add, the chip must count the block's drop in its
-own budget. The block's drop in run ``signoff_r9`` was 0.696% (VDD) and
-0.645% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
-chip budget leaves 1.30% for the chip's straps and taps down to the pads.
+own budget. The block's drop in run ``signoff_r12`` was 0.644% (VDD) and
+0.623% (VSS) at 1.25 times the virus power (``make ir-maps``), so a 2%
+chip budget leaves 1.36% for the chip's straps and taps down to the pads.
 
 TopMetal2 belongs to the chip, and the block has no TopMetal2 shape
 (``scripts/check_floorplan.py`` fails on one). The chip's straps over the

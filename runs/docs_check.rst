@@ -102,3 +102,18 @@ arithmetic of the hand estimate is not checked. The new step of ``make
 signoff`` that writes ``figures.txt`` has not run inside ``make
 signoff``; the same command was run on its own, with the build folder of
 ``signoff_r9`` and with a missing one.
+
+Run signoff_r12
+---------------
+
+The documents were brought to run ``signoff_r12`` from a checkout at
+commit 5a501ef with the change applied. ``make check-docs
+BUILD=/var/cache/mozarkite-run12`` gave 57 differences against the text
+first written for ``signoff_r11``, then ``DOCS PASS: every figure of
+doc/integration.rst, doc/floorplan.rst equals
+/var/cache/mozarkite-run12``. The power grid's hand estimate now takes
+32 mA a north pad as a bound above every north pad of the run, so that
+its figures (32, 11, 0.11, 0.015 and 1.4) no longer follow one run's
+current. The ratio of the estimate to one run's drop (1.45 on
+``signoff_r9``) was a run figure kept among the design values, and is
+gone from both the section and ``scripts/integration_figures.py``.

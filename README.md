@@ -100,8 +100,6 @@ Other open or weak points:
   the far lag settings registers about 0.44 ns after the mean arrival
   (`u_lag_removal/decay[29]`). The other six own checks pass
   (`runs/signoff_r12.rst`);
-* `doc/integration.rst` and the *Power grid* section of
-  `doc/floorplan.rst` still describe release 1.1 (run `signoff_r9`);
 * no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
   direct release is not simulated within the recovery window of a `tck`
   edge (`doc/verification.rst`);
@@ -200,8 +198,8 @@ result is rebuilt from the committed files.
 `doc/interface.rst` (ports, registers, transfers), `doc/structure.rst`
 (modules), `doc/design_review.rst`, `doc/model.rst`, and the run records
 in `runs/`. `doc/integration.rst` and the *Power grid* section of
-`doc/floorplan.rst` describe the layout of release 1.1 (run
-`signoff_r9`), and `make check-docs BUILD=...` compares the run figures
+`doc/floorplan.rst` describe the layout of run `signoff_r12`, and
+`make check-docs BUILD=...` compares the run figures
 that they quote with a build folder (`runs/docs_check.rst`). The outline,
 clock-tree and tie-cell parts of `doc/floorplan.rst` describe the
-current flow, that of runs `signoff_r10` and `signoff_r11`.
+current flow, that of run `signoff_r12`.
