@@ -200,7 +200,8 @@ pass with this skew. The layout picture is ``doc/images/layout_r12.png``
 Not done
 --------
 
-The hand-off documents (``doc/integration.rst`` and the *Power grid*
-section of ``doc/floorplan.rst``) were not brought to this run. Its IR
-maps were not read for the hot spots of ``tb/pending``, and the glitch
-estimate and power groups were not run on it.
+The hand-off documents were brought to this run after it
+(``runs/docs_check.rst``). Its IR maps were not read for the hot spots
+of ``tb/pending``, the glitch estimate and the power groups were not run
+on it, and no ``signoff run --release`` was made. The clock skew miss of
+the own check is not mended.
