@@ -23,7 +23,7 @@ the repaired RTL, run `signoff_r12`, is `doc/images/layout_r12.png`.*
 ## Status
 
 The figures in this section are those of the run records at commit
-42867b2, and each names its run.
+3178991, and each names its run.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
