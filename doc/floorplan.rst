@@ -312,17 +312,24 @@ and its insertion is held to the same 3.0 ns.
 
 The tree is built by the flow's tree step below root buffers that
 ``flow/clock_roots.tcl`` places in the west gap, one for each band and
-one for the clock gates. Five scripts follow it. ``flow/clock_fanout.tcl``
+one for the clock gates. A clock gate of ``pix_clk`` whose registers
+stand in both bands, as the lag removal settings gate's do, gets a copy
+for the band that holds fewer of them, and the gate and its copy each
+stand at the centre of their band's registers, so that each gets a tree
+of its own inside one band. With one gate, the tree step spread the
+gate's branch points over both bands and macro rows B and C, and in run
+signoff_r12 its north registers arrived up to 0.44 ns after the mean of
+the tree. Five scripts follow it. ``flow/clock_fanout.tcl``
 splits every driver in the tree with more than eight loads into groups of
 eight behind one more buffer, because the tree step drives the small
 trees of the TAP and of a lag removal clock gate from one buffer with 16
 loads. ``flow/clock_reach.tcl`` gives a repeater, at their centre, to
 each group of registers that stand more than 450 um from their leaf
-buffer: the lag removal settings gate drives registers in both bands, the
-tree step's branch points for it fall inside macro rows B and C and are
-legalized to row B's south edge, and in run signoff_r11 six of its leaves
-drove registers 595 to 1,171 um away, at up to 402 ps of slew at the
-typical corner against the 150 ps bar. ``flow/clock_sizing.tcl`` swaps a buffer up where its load exceeds
+buffer. Before the gate copy, the tree step's branch points for the
+settings gate fell inside macro rows B and C and were legalized to row
+B's south edge, and in run signoff_r11 six of its leaves drove registers
+595 to 1,171 um away, at up to 402 ps of slew at the typical corner
+against the 150 ps bar; the step stays as a guard. ``flow/clock_sizing.tcl`` swaps a buffer up where its load exceeds
 what its size drives at about 110 ps. ``flow/clock_balance.tcl`` levels
 the two band branches and the gates' branch of ``pix_clk``, and in scan
 shift the TAP's registers and the ring tree against the pixel tree, by

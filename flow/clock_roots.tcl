@@ -90,6 +90,70 @@ root_buffer tck_tap $tck_root $tap_loads $pin_x [expr {$core_y + 14 * $dbu}]
 root_buffer tck_repeater $tck_root [list $pixel_load] \
   [expr {($pin_x + $root_x) / 2}] [expr {($core_y + $joint_y) / 2}]
 
+# A clock gate of pix_clk whose registers stand in both logic bands gets a
+# copy for the band that holds fewer of them. The tree builder spreads a
+# gate's branch points over the box of its registers, which then spans the
+# macro rows between the bands: in run signoff_r12 the lag settings gate
+# stood in the south band, its north registers were reached by leaves
+# beside the macro rows and repeaters 600 to 1,150 um on, and they arrived
+# 0.44 ns after the mean of the tree. Each gate, the original and the copy,
+# stands at the centre of its own band's registers and gets its own tree
+# there; the copy shares the original's enable, test enable and clock, so
+# the two gate the same cycles. Both are fed from the gates' root below.
+proc band_split_gates {root_net joint_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    foreach band {north south} { set members($band) {} }
+    foreach load [$gclk getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      lappend members([expr {$y >= $joint_y ? "north" : "south"}]) [list $x $y $load]
+    }
+    if {![llength $members(north)] || ![llength $members(south)]} continue
+    set minor [expr {[llength $members(north)] < [llength $members(south)] ? "north" : "south"}]
+    set major [expr {$minor eq "north" ? "south" : "north"}]
+    set copy_name [string map {/ _} [$gate getName]]_$minor
+    set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+    foreach pin {GATE SCE CLK} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+    }
+    set output [odb::dbNet_create $block [string map {/ _} [$gclk getName]]_$minor]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach member $members($minor) {
+      set load [lindex $member 2]
+      $load disconnect
+      $load connect $output
+    }
+    foreach band [list $major $minor] inst [list $gate $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members($band) {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      set x [expr {$sum_x / [llength $members($band)]}]
+      set y [expr {$sum_y / [llength $members($band)]}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts [format "clock gate %s: %d %s registers, at (%.1f, %.1f) um" [$inst getName] \
+              [llength $members($band)] $band [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    incr copies
+  }
+  puts "clock gates copied: $copies"
+}
+
+band_split_gates [[$mux findITerm X] getNet] $joint_y
+
 # One root buffer for each logic band beside the multiplexer, each driving
 # every pix_clk register and macro on its side of the joint, and a third for
 # the clock gates. A gate adds its own delay and a tree of its own, so its
