@@ -71,11 +71,12 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
-# Two rounds of the router's antenna repair after detailed routing instead
-# of five: in runs signoff_r5 and signoff_r6 the rounds after the second
-# left the same three violations, at 12 minutes a round. The eco stage's
-# last step takes what is left (flow/antenna_wire.tcl).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# No antenna repair rounds after detailed routing: the eco stage's last
+# step repairs them all (flow/antenna_wire.tcl). In run signoff_r13 the
+# reroute of the first round stayed in one worker's rule check setup
+# (FlexGCWorker init) for over 45 minutes at 70% of an iteration, on a
+# database that the same router version had routed to 0 violations.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # decap cells break M1.b once placed after detailed routing: plain fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
