@@ -136,3 +136,8 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
      - ``ci: 5 passed, 0 failed`` (bench 262 s, model 5 s, flow 424 s,
        early 105 s, floorplan 2 s)
      - 13.3 min, ``nice -n 10`` beside the eco stage of ``signoff_r12``
+   * - dd13f15
+     - ``ci: 5 passed, 0 failed`` (bench 294 s, model 5 s, flow 372 s,
+       early 94 s, floorplan 3 s)
+     - 12.8 min, ``nice -n 10`` beside synthesis and placement of
+       ``signoff_r14``
