@@ -473,3 +473,41 @@ both over the core.
      - 0 markers
      - 0.952 mm2
      - 53.7% routed
+   * - ``cts_trial_r12``
+     - the tree stage of 26602f7 (a copy of the lag settings clock gate)
+       on a copy of ``signoff_r12``'s placed database
+     - tree: ``flow/clock_reach.tcl`` added no repeater; the own clock
+       check on placement parasitics read ``pix_clk`` skew 0.375 ns in
+       ``func`` slow, 0.692 ns on ``signoff_r12``'s tree database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff_r13``
+     - ``make signoff NUM_CORES=12 RECORD=1`` in a clean clone of 26602f7
+       (``runs/signoff_r14.rst``)
+     - detailed route; stopped by hand after one worker of the first
+       antenna round's reroute stayed over 45 minutes in
+       ``FlexGCWorker`` init
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
+   * - ``signoff_r14``
+     - ``make signoff NUM_CORES=12 RECORD=1`` in a clean clone of dd13f15
+       (``runs/signoff_r14.rst``)
+     - SIGNOFF PASS, 29 passed; clock slew 86 ps at typical; the own
+       clock check failed on 0.719 ns of skew against 0.6 ns
+     - +0.008 ns func slow (extracted)
+     - 0
+     - +0.034 ns fast
+     - 0 (global route)
+     - 0 markers
+     - 0.951 mm2
+     - 53.7% routed

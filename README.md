@@ -17,13 +17,14 @@ scan.
 *Routed block after `make eco` in run `signoff_r9`, release 1.1
 (runs/runs.rst): the twelve macros in four rows with the two logic bands
 between them, cells coloured by unit and fill in grey (made by `make
-layout-image`, `scripts/placement_image.py`). The signed-off layout of
-the repaired RTL, run `signoff_r12`, is `doc/images/layout_r12.png`.*
+layout-image`, `scripts/placement_image.py`). The layout of the repaired RTL
+from the current flow, run `signoff_r14`, is `doc/images/layout_r14.png`
+(`signoff_r12`: `layout_r12.png`).*
 
 ## Status
 
 The figures in this section are those of the run records at commit
-3178991, and each names its run.
+@HEAD@, and each names its run.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
@@ -48,8 +49,19 @@ second `tck` edge after `trst_n`. The specification, interface and
 integration notes state the repaired behaviour and thirteen cases that
 were open before.
 
-**The layout of the repaired RTL is signed off.** Run `signoff_r12`
-gave **SIGNOFF PASS** with 29 checks passed (`runs/signoff_r12.rst`). It
+**The layout of the repaired RTL passes sign-off, and fails the own
+clock check on skew.** The current flow's run is `signoff_r14`:
+`make signoff NUM_CORES=12 RECORD=1` in a clean clone of dd13f15, from
+synthesis to the own checks without a stop, gave **SIGNOFF PASS** with
+29 checks passed (`runs/signoff_r14.rst`). It adds a copy of the lag
+settings clock gate for the north band (26602f7), which removed the
+clock repeaters and lowered the worst clock slew to 86 ps, and leaves
+the route stage's antenna rounds to the eco stage (dd13f15), since the
+first start of the layout, `signoff_r13`, stopped in one of them. The
+skew did not fall: the tree step's latency balancing put 0.42 ns of
+delay buffers on the branch to the copy, which the placement estimate
+hid. The run before it, `signoff_r12` (`runs/signoff_r12.rst`), also
+gave SIGNOFF PASS with 29 checks passed. It
 was `make signoff NUM_CORES=12 RECORD=1` in a clean clone of d2b2c87 with
 an empty build folder, whose eco stage and sign-off were run again at
 later commits after three faults of the flow showed in it: a pin without
@@ -67,39 +79,47 @@ at +0.014 ns. No release has been cut from this layout.
 five RTL faults above. Release 1.0 was the layout of commit 246376b
 (`runs/release_1_0.rst`).
 
-| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r12`) |
-|---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
-| `power_mw` over the virus window | 163.3 mW | 145.8 mW (goal at most 151) |
-| `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) |
-| Placed cells | 59,228 | 53,364 |
-| Standard-cell area | 1.038 mm2 | 0.952 mm2 |
-| Utilization, routed | 55.4% | 53.7% |
-| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns |
-| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns |
-| Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps |
-| Clock skew, own check (limit 0.6 ns) | 0.298 ns | 0.692 ns, FAIL |
-| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) |
+| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r12`) | Current flow (`signoff_r14`) |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| `power_mw` over the virus window | 163.3 mW | 145.8 mW (goal at most 151) | 145.8 mW |
+| `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) | 17.6 mW |
+| Placed cells | 59,228 | 53,364 | 53,316 |
+| Standard-cell area | 1.038 mm2 | 0.952 mm2 | 0.951 mm2 |
+| Utilization, routed | 55.4% | 53.7% | 53.7% |
+| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns | +0.008 ns |
+| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns | +0.034 ns |
+| Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps | 86.2 ps |
+| Clock skew, own check (limit 0.6 ns) | 0.298 ns | 0.692 ns, FAIL | 0.719 ns, FAIL |
+| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) | 6.17 mV (0.51%) |
 
 Open items (`tb/pending`):
 
 * the virus IR hot spots. They were lowered but not cleared after three
   attempts (`runs/ir_virus.rst`), while the drop meets its limits with
-  margin. The maps of `signoff_r11` and `signoff_r12` were not read
-  for them.
+  margin. On `signoff_r12` `make ir-hotspots` shows the same two spots:
+  the state read repeaters above row B (one 50 um tile at 42 times the
+  mean tile power, 6.18 mV on VDD) and the port buffers of the west
+  channel's mouth (5.98 mV on VSS). On `signoff_r14` the same tiles
+  read 6.19 and 6.23 mV on VDD and 5.96 mV on VSS at 1.0 times the
+  virus power.
 
 Other open or weak points:
 
-* setup has +0.014 ns at the slow corner in `func`, short of the
+* setup has +0.008 ns at the slow corner in `func` on `signoff_r14`
+  (+0.014 ns on `signoff_r12`), short of the
   +0.15 ns that the hand-off asks for; the worst endpoint is
   `u_state_store/unserved[10]`, whose decrement follows the pixel
   decision in the same clock;
-* **the own clock check fails** on `signoff_r12`: skew 0.692 ns against
+* **the own clock check fails** on `signoff_r14`: skew 0.719 ns against
   the 0.6 ns limit (`pix_clk` in `func`, `tck` in `shift`, slow corner),
-  with worst insertion 2.976 ns against 3.0 ns. The clock repeaters leave
-  the far lag settings registers about 0.44 ns after the mean arrival
-  (`u_lag_removal/decay[29]`). The other six own checks pass
-  (`runs/signoff_r12.rst`);
+  with worst insertion 2.942 ns against 3.0 ns (0.692 and 2.976 ns on
+  `signoff_r12`). The north lag settings registers arrive last, 2.808 ns
+  at `u_lag_removal/decay[26]` against 2.089 ns at the earliest register,
+  behind four delay buffers (0.42 ns) that the tree step's latency
+  balancing put on the branch to the gate's copy. Taking those out and
+  levelling the branch on routed figures is the next mend, and needs a
+  full run. The other own checks pass (`runs/signoff_r14.rst`);
 * no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
   direct release is not simulated within the recovery window of a `tck`
   edge (`doc/verification.rst`);
@@ -110,11 +130,10 @@ Other open or weak points:
 * the clock check on a global-route database reads about 0.5 ns more
   insertion than the extracted figures.
 
-CI (`.ci/run`) passed from a clean clone of commit a075306 with an empty
-HOME: 5 steps in 13.3 minutes (`runs/ci.rst`). The commits after it
-change the eco stage's antenna step (which CI does not run), records,
-documents and `tb/pending`. CI does not run the clock tree or any stage
-after it.
+CI (`.ci/run`) passed from a clean clone of commit dd13f15 with an empty
+HOME: 5 steps in 12.8 minutes (`runs/ci.rst`). The commits after it
+change only records and documents. CI does not run the clock tree or any
+stage after it.
 
 ## Targets and results
 
@@ -200,6 +219,8 @@ result is rebuilt from the committed files.
 in `runs/`. `doc/integration.rst` and the *Power grid* section of
 `doc/floorplan.rst` describe the layout of run `signoff_r12`, and
 `make check-docs BUILD=...` compares the run figures
-that they quote with a build folder (`runs/docs_check.rst`). The outline,
-clock-tree and tie-cell parts of `doc/floorplan.rst` describe the
-current flow, that of run `signoff_r12`.
+that they quote with a build folder (`runs/docs_check.rst`); it passed
+against `signoff_r12`'s build and was not run against `signoff_r14`'s,
+whose layout the current flow makes. The outline, clock-tree and
+tie-cell parts of `doc/floorplan.rst` describe the current flow, that of
+run `signoff_r14`.
