@@ -24,7 +24,7 @@ from the current flow, run `signoff_r14`, is `doc/images/layout_r14.png`
 ## Status
 
 The figures in this section are those of the run records at commit
-@HEAD@, and each names its run.
+fc3c4a0, and each names its run.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
