@@ -157,6 +157,13 @@ on routed wires, while the band trees' wires read faster. The net from
 ``clkbuf_1_1__f_pix_clk_gates_clock`` to the copy was estimated at
 162 fF and extracted at 383 fF.
 
+Read the same way, the other registers behind the gates' root arrive
+earlier: the south lag settings registers behind the original gate at
+2.604 to 2.626 ns, the BIST controller's at 2.497 to 2.504 ns. Without
+the copy's 27 registers the spread of ``pix_clk`` would be 2.089 to
+2.626 ns, 0.537 ns, so about 0.2 ns less delay on the copy's branch
+would bring the skew under 0.6 ns.
+
 The mend this points to is on the gates' branch alone: the tree step's
 delay buffers there taken out after the tree is built and the branch
 levelled by ``flow/clock_balance.tcl`` against extracted or routed
