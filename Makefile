@@ -96,13 +96,15 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 	touch $@
 
 # Changes on the routed block, each in a session of its own after an
-# extraction of its input: clock nets renamed without slashes, the test
-# clock's delay chains trimmed against the extracted tree, then electrical
-# and hold repair one sign-off mode a session, in two passes, the second
-# acting only where the first left hold short. The final views and GDS of
-# the changed database come from a flow variant of their own.
+# extraction of its input: clock nets renamed without slashes, the tree
+# builder's delay buffers taken out where the extracted pixel tree reads
+# them as skew, the test clock's delay chains trimmed against the extracted
+# tree, then electrical and hold repair one sign-off mode a session, in two
+# passes, the second acting only where the first left hold short. The final
+# views and GDS of the changed database come from a flow variant of their
+# own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco_retry.sh flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+ECO_INPUTS := flow/eco_retry.sh flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_level.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
               flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -112,9 +114,13 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.hash | outline
 	rm -rf $(ECO) && mkdir -p $(ECO)
 	ODB=$(RESULTS)/6_final.odb OUT=$(ECO)/eco_base.odb PROJECT_ROOT=$(ROOT) \
 	  openroad -no_init -exit flow/eco_names.tcl 2>&1 | tee $(ECO)/eco_names.log
-	ODB=$(ECO)/eco_base.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
+	ODB=$(ECO)/eco_base.odb ECO_WORK=$(ECO)/level $(ECO_ENV) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_level.log
+	ODB=$(ECO)/eco_base.odb OUT=$(ECO)/eco_level.odb ECO_WORK=$(ECO)/level $(ECO_ENV) \
+	  flow/eco_retry.sh $(ECO)/clock_level.log openroad -no_init -threads $(NUM_CORES) -exit flow/clock_level.tcl
+	ODB=$(ECO)/eco_level.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(ECO)/extract_trim.log
-	ODB=$(ECO)/eco_base.odb OUT=$(ECO)/eco_trim.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
+	ODB=$(ECO)/eco_level.odb OUT=$(ECO)/eco_trim.odb ECO_WORK=$(ECO)/trim $(ECO_ENV) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/clock_trim.tcl 2>&1 | tee $(ECO)/clock_trim.log
 	input=$(ECO)/eco_trim.odb; \
 	for step in shift_1 func_1 shift_2 func_2; do \

@@ -319,11 +319,19 @@ stand at the centre of their band's registers, so that each gets a tree
 of its own inside one band. With one gate, the tree step spread the
 gate's branch points over both bands and macro rows B and C, and in run
 signoff_r12 its north registers arrived up to 0.44 ns after the mean of
-the tree. The copy does not yet hold them to the mean, because the tree
-step's latency balancing puts delay buffers on the gates' branch that
+the tree. The copy alone did not hold them to the mean, because the tree
+step's latency balancing put delay buffers on the gates' branch that
 leads to it: in run signoff_r14 four of them (0.42 ns at the slow corner)
 left ``u_lag_removal/decay[26]`` 0.45 ns after the mean in ``shift``.
-Five scripts follow it. ``flow/clock_fanout.tcl``
+The eco stage's first change on the routed block, ``flow/clock_level.tcl``,
+takes such delay buffers out one at a time against the extracted tree at
+the slow corner, each time the one whose removal narrows the spread of
+``pix_clk`` arrivals most, until no removal narrows it by 5 ps. On a copy
+of run signoff_r14's routed database (trial clock_level_r14) it took out
+four and predicted a spread of 0.381 ns, and the clock check on the
+re-extracted result read 0.373 ns for ``pix_clk`` in ``func`` at the slow
+corner, against 0.721 ns before.
+Five scripts follow the tree step. ``flow/clock_fanout.tcl``
 splits every driver in the tree with more than eight loads into groups of
 eight behind one more buffer, because the tree step drives the small
 trees of the TAP and of a lag removal clock gate from one buffer with 16
