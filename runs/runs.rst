@@ -511,3 +511,16 @@ both over the core.
      - 0 markers
      - 0.951 mm2
      - 53.7% routed
+   * - ``clock_level_r14``
+     - ``flow/clock_level.tcl`` of ede83ad on a copy of ``signoff_r14``'s
+       ``eco_base.odb`` (``runs/clock_level_r14.rst``)
+     - 4 delay buffers taken out, 25 nets routed again; own clock check on
+       the extracted result: ``pix_clk`` skew 0.373 ns func slow (0.719
+       on ``signoff_r14``); ``tck`` before trim
+     - -0.07 ns func slow (extracted, before repair)
+     - 
+     - -0.05 ns (before repair)
+     - 
+     - 0 route violations
+     - 
+     - 
