@@ -101,7 +101,8 @@ fields. The runs are listed in ``design.json`` with their seeds.
    * - ``bist`` (9)
      - IDCODE, BYPASS, an unused code, ``trst_n`` alone during an
        instruction shift, MBIST during a frame flush, traffic after it,
-       ``pix_rst_n`` 1,000 clocks into a run, then frames and a whole run
+       ``pix_rst_n`` 1,000 clocks into a run, then frames and a whole
+       run, and a run that must leave ``frame_early`` set
      -
      - clocks to BIST done, fail bits
    * - ``random`` (10)
@@ -297,8 +298,9 @@ Resets together are tested at 12 chosen points of the clock crossings,
 not at every cycle of each crossing, and ``pix_rst_n`` alone is not swept
 over the cycles of a commit handshake.
 
-No run holds a sticky ``STATUS`` flag set across a BIST run, so that a
-run leaves the flags as they were is read from the RTL only. The BIST
-check bench releases ``trst_n`` half a ``tck`` period before an edge,
-never within the recovery window, so the safety of the TAP's direct
-release with ``tms`` high rests on the argument in ``rtl/tap_ctrl.sv``.
+Of the sticky ``STATUS`` flags only ``frame_early`` is held set across
+a BIST run (run ``bist``), so that a run leaves the other four as they
+were is read from the RTL only. The BIST check bench releases
+``trst_n`` half a ``tck`` period before an edge, never within the
+recovery window, so the safety of the TAP's direct release with ``tms``
+high rests on the argument in ``rtl/tap_ctrl.sv``.

@@ -2645,6 +2645,7 @@ module mozarkite_xic_tb;
     logic [3:0] captured;
     logic [63:0] out;
     frame_c last;
+    frame_c dropped;
     int w;
     int h;
     int p;
@@ -2795,6 +2796,29 @@ module mozarkite_xic_tb;
     send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
     wait_scoreboard();
     expect_flags(5'b00000, 5'b11111, "after pix_rst_n during MBIST");
+
+    // frame_early held across a run
+    send_frames(1, cycle + 40, w, h, p, 0, 65535, last);
+    dropped = new_frame(w, h, p);
+    fill_random(dropped, 0, 65535);
+    dropped.kind = DROPPED;
+    send_frame(dropped, frame_end(last) + p / 2);
+    wait_scoreboard();
+    expect_flags(5'b10000, 5'b01111, "after an off-grid frame");
+    tap_ir(4'b1000, captured);
+    tap_dr(13, 1, out);
+    start_cycle = cycle;
+    begin
+      event_t ev;
+      ev.cycle = start_cycle;
+      ev.kind = EVENT_BIST;
+      event_q.push_back(ev);
+    end
+    bist_wait_done("MBIST with frame_early set", out);
+    expect_flags(5'b10000, 5'b01111, "after MBIST with frame_early set");
+    send_frames(2, cycle + w * h + 200, w, h, p, 0, 65535, last);
+    wait_scoreboard();
+    expect_flags(5'b10000, 5'b01111, "after frames that follow MBIST with frame_early set");
     finish_run();
   endtask
 
