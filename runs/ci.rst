@@ -141,3 +141,8 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        early 94 s, floorplan 3 s)
      - 12.8 min, ``nice -n 10`` beside synthesis and placement of
        ``signoff_r14``
+   * - ede83ad
+     - ``ci: 5 passed, 0 failed`` (bench 288 s, model 6 s, flow 415 s,
+       early 106 s, floorplan 4 s)
+     - 13.7 min, ``nice -n 10`` beside synthesis to the tree stage of
+       ``signoff_r15``, on a new machine
