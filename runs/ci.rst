@@ -146,3 +146,7 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
        early 106 s, floorplan 4 s)
      - 13.7 min, ``nice -n 10`` beside synthesis to the tree stage of
        ``signoff_r15``, on a new machine
+   * - 0aa49aa
+     - ``ci: 5 passed, 0 failed`` (bench 401 s, model 10 s, flow 611 s,
+       early 136 s, floorplan 3 s)
+     - 19.4 min, ``nice -n 10`` beside global routing of ``signoff_r15``
