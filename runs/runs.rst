@@ -524,3 +524,15 @@ both over the core.
      - 0 route violations
      - 
      - 
+   * - ``signoff_r15``
+     - ``make signoff NUM_CORES=12 RECORD=1`` in a clean clone of ede83ad
+       (``runs/signoff_r15.rst``)
+     - SIGNOFF PASS, 29 passed; own clock check passed, skew 0.394 ns,
+       insertion 2.584 ns; every own check passed
+     - +0.032 ns func slow (extracted)
+     - 0
+     - +0.034 ns fast
+     - 0 (global route)
+     - 0 markers
+     - 0.951 mm2
+     - 53.7% routed

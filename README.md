@@ -18,13 +18,13 @@ scan.
 (runs/runs.rst): the twelve macros in four rows with the two logic bands
 between them, cells coloured by unit and fill in grey (made by `make
 layout-image`, `scripts/placement_image.py`). The layout of the repaired RTL
-from the current flow, run `signoff_r14`, is `doc/images/layout_r14.png`
-(`signoff_r12`: `layout_r12.png`).*
+from the current flow, run `signoff_r15`, is `doc/images/layout_r15.png`
+(`signoff_r14`: `layout_r14.png`, `signoff_r12`: `layout_r12.png`).*
 
 ## Status
 
-The figures in this section are those of the run records at commit
-fc3c4a0, and each names its run.
+The figures in this section are those of the run records at the commit
+that added `runs/signoff_r15.rst`, and each names its run.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
@@ -49,29 +49,19 @@ second `tck` edge after `trst_n`. The specification, interface and
 integration notes state the repaired behaviour and thirteen cases that
 were open before.
 
-**The layout of the repaired RTL passes sign-off, and fails the own
-clock check on skew.** The current flow's run is `signoff_r14`:
-`make signoff NUM_CORES=12 RECORD=1` in a clean clone of dd13f15, from
+**The layout of the repaired RTL passes sign-off and every own check.**
+The current flow's run is `signoff_r15`: `make signoff NUM_CORES=12
+RECORD=1` in a clean clone of ede83ad with an empty build folder, from
 synthesis to the own checks without a stop, gave **SIGNOFF PASS** with
-29 checks passed (`runs/signoff_r14.rst`). It adds a copy of the lag
-settings clock gate for the north band (26602f7), which removed the
-clock repeaters and lowered the worst clock slew to 86 ps, and leaves
-the route stage's antenna rounds to the eco stage (dd13f15), since the
-first start of the layout, `signoff_r13`, stopped in one of them. The
-skew did not fall: the tree step's latency balancing put 0.42 ns of
-delay buffers on the branch to the copy, which the placement estimate
-hid. The run before it, `signoff_r12` (`runs/signoff_r12.rst`), also
-gave SIGNOFF PASS with 29 checks passed. It
-was `make signoff NUM_CORES=12 RECORD=1` in a clean clone of d2b2c87 with
-an empty build folder, whose eco stage and sign-off were run again at
-later commits after three faults of the flow showed in it: a pin without
-access point in the eco route (a075306), an antenna that the step's
-diodes missed on `pix_rst_n` (adfd56e) and fill over the new diode
-(757e868). Only eco-stage inputs changed, so the earlier stages were
-kept; the antenna step was run again by hand from its input, as the
-record says. The clock slew of `signoff_r11` is mended by
-`flow/clock_reach.tcl` (107 ps worst against 150 ps), and setup passes
-at +0.014 ns. No release has been cut from this layout.
+29 checks passed, and four-state, scan shift, netlist BIST, floorplan,
+clock check, views and IR maps all passed (`runs/signoff_r15.rst`). Its
+eco stage takes out the tree builder's delay buffers where the extracted
+pixel tree reads them as skew (`flow/clock_level.tcl`): four of them,
+0.43 ns, on the branch to the north copy of the lag settings clock gate.
+The own clock check's worst skew fell from 0.719 ns on `signoff_r14`
+(`runs/signoff_r14.rst`) to 0.394 ns, against 0.6 ns. The runs before it,
+`signoff_r14` and `signoff_r12`, also passed sign-off but failed the own
+clock check on skew. No release has been cut from this layout.
 
 **Release 1.1 is the last released layout**, that of commit 476660f
 (run `signoff_r9`, SIGNOFF PASS with 29 checks passed; `signoff run
@@ -79,19 +69,19 @@ at +0.014 ns. No release has been cut from this layout.
 five RTL faults above. Release 1.0 was the layout of commit 246376b
 (`runs/release_1_0.rst`).
 
-| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r12`) | Current flow (`signoff_r14`) |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
-| `power_mw` over the virus window | 163.3 mW | 145.8 mW (goal at most 151) | 145.8 mW |
-| `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) | 17.6 mW |
-| Placed cells | 59,228 | 53,364 | 53,316 |
-| Standard-cell area | 1.038 mm2 | 0.952 mm2 | 0.951 mm2 |
-| Utilization, routed | 55.4% | 53.7% | 53.7% |
-| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns | +0.008 ns |
-| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns | +0.034 ns |
-| Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps | 86.2 ps |
-| Clock skew, own check (limit 0.6 ns) | 0.298 ns | 0.692 ns, FAIL | 0.719 ns, FAIL |
-| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) | 6.17 mV (0.51%) |
+| Figure | Release 1.1 (`signoff_r9`) | Repaired RTL (`signoff_r12`) | `signoff_r14` | Current flow (`signoff_r15`) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| `power_mw` over the virus window | 163.3 mW | 145.8 mW (goal at most 151) | 145.8 mW | 145.8 mW |
+| `clock_power_mw` | 34.5 mW | 17.6 mW (goal at most 20.7) | 17.6 mW | 17.6 mW |
+| Placed cells | 59,228 | 53,364 | 53,316 | 53,344 |
+| Standard-cell area | 1.038 mm2 | 0.952 mm2 | 0.951 mm2 | 0.951 mm2 |
+| Utilization, routed | 55.4% | 53.7% | 53.7% | 53.7% |
+| Setup, `func` slow; hand-off asks +0.15 ns | +0.218 ns | +0.014 ns | +0.008 ns | +0.032 ns |
+| Hold, fast, both modes; hand-off asks +0.010 ns | +0.065 ns | +0.063 ns | +0.034 ns | +0.034 ns |
+| Clock slew, typical (limit 150 ps) | 61.8 ps | 107.4 ps | 86.2 ps | 86.6 ps |
+| Clock skew, own check (limit 0.6 ns) | 0.298 ns | 0.692 ns, FAIL | 0.719 ns, FAIL | 0.394 ns |
+| Sign-off IR drop | 6.61 mV (0.55%) | 6.12 mV (0.51%) | 6.17 mV (0.51%) | 6.17 mV (0.51%) |
 
 Open items (`tb/pending`):
 
@@ -102,27 +92,21 @@ Open items (`tb/pending`):
   mean tile power, 6.18 mV on VDD) and the port buffers of the west
   channel's mouth (5.98 mV on VSS). On `signoff_r14` the same tiles
   read 6.19 and 6.23 mV on VDD and 5.96 mV on VSS at 1.0 times the
-  virus power.
+  virus power, and on `signoff_r15` the same two tiles lead the list
+  again, at 47 and 42 times the mean tile power.
 
 Other open or weak points:
 
-* setup has +0.008 ns at the slow corner in `func` on `signoff_r14`
-  (+0.014 ns on `signoff_r12`), short of the
-  +0.15 ns that the hand-off asks for; the worst endpoint is
-  `u_state_store/unserved[10]`, whose decrement follows the pixel
+* setup has +0.032 ns at the slow corner in `func` on `signoff_r15`
+  (+0.008 ns on `signoff_r14`), short of the +0.15 ns that the hand-off
+  asks for; the worst endpoint is `u_pixel_input/processing` from
+  `pix_in_sof` (`runs/signoff_r15_paths.rst`), and on `signoff_r14` it
+  was `u_state_store/unserved[10]`, whose decrement follows the pixel
   decision in the same clock;
-* **the own clock check fails** on `signoff_r14`: skew 0.719 ns against
-  the 0.6 ns limit (`pix_clk` in `func`, `tck` in `shift`, slow corner),
-  with worst insertion 2.942 ns against 3.0 ns (0.692 and 2.976 ns on
-  `signoff_r12`). The north lag settings registers arrive last, 2.808 ns
-  at `u_lag_removal/decay[26]` against 2.089 ns at the earliest register,
-  behind four delay buffers (0.42 ns) that the tree step's latency
-  balancing put on the branch to the gate's copy. Taking those out and
-  levelling the branch on routed figures is the next mend, and needs a
-  full run. The other own checks pass (`runs/signoff_r14.rst`);
-* no run holds a sticky `STATUS` flag across a BIST run, and the TAP's
-  direct release is not simulated within the recovery window of a `tck`
-  edge (`doc/verification.rst`);
+* the bench holds only `frame_early` set across a BIST run, so that a
+  run leaves the other four sticky `STATUS` flags as they were is read
+  from the RTL, and the TAP's direct release is not simulated within the
+  recovery window of a `tck` edge (`doc/verification.rst`);
 * glitch power is an estimate outside sign-off: 6.52 mW (4.3% of
   152.4 mW timed) on `signoff_r11` (`runs/glitch_power_r11.rst`), which
   would put the virus power above the 151 mW goal that sign-off judges
@@ -130,8 +114,8 @@ Other open or weak points:
 * the clock check on a global-route database reads about 0.5 ns more
   insertion than the extracted figures.
 
-CI (`.ci/run`) passed from a clean clone of commit dd13f15 with an empty
-HOME: 5 steps in 12.8 minutes (`runs/ci.rst`). The commits after it
+CI (`.ci/run`) passed from a clean clone of commit 0aa49aa with an empty
+HOME: 5 steps in 19.4 minutes (`runs/ci.rst`). The commits after it
 change only records and documents. CI does not run the clock tree or any
 stage after it.
 
@@ -220,7 +204,7 @@ in `runs/`. `doc/integration.rst` and the *Power grid* section of
 `doc/floorplan.rst` describe the layout of run `signoff_r12`, and
 `make check-docs BUILD=...` compares the run figures
 that they quote with a build folder (`runs/docs_check.rst`); it passed
-against `signoff_r12`'s build and was not run against `signoff_r14`'s,
+against `signoff_r12`'s build and was not run against `signoff_r15`'s,
 whose layout the current flow makes. The outline, clock-tree and
 tie-cell parts of `doc/floorplan.rst` describe the current flow, that of
-run `signoff_r14`.
+run `signoff_r15`.
