@@ -22,7 +22,7 @@ GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/capture_flops.tcl flow/scan_st
 PLACE_INPUTS := flow/config.mk flow/buffer_padding.tcl
 CTS_INPUTS := flow/buffer_padding.tcl flow/clock_roots.tcl flow/clock_names.tcl flow/clock_chain.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/clock_reach.tcl flow/clock_sizing.tcl flow/post_cts.tcl flow/slew_sizing.tcl flow/mode_hold.tcl flow/corners.tcl \
               constraints/shift.sdc
-GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl
+GLOBAL_ROUTE_INPUTS := flow/fastroute.tcl flow/macro_diodes.tcl
 ROUTE_INPUTS := flow/decap.tcl
 FINAL_INPUTS := flow/config.mk
 
@@ -104,7 +104,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash | outline
 # views and GDS of the changed database come from a flow variant of their
 # own.
 ECO := $(WORK)/results/ihp-sg13g2/mozarkite_xic/eco
-ECO_INPUTS := flow/eco_retry.sh flow/eco_names.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_level.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
+ECO_INPUTS := flow/eco_retry.sh flow/eco_names.tcl flow/macro_diodes.tcl flow/clock_names.tcl flow/eco.tcl flow/macro_hold.tcl flow/eco_route.tcl flow/antenna_wire.tcl flow/clock_level.tcl flow/clock_trim.tcl flow/clock_chain.tcl flow/corners.tcl flow/extract.tcl \
               flow/fastroute.tcl flow/decap.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) VIEWS=$(WORK)/views \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -204,3 +204,4 @@ include mk/handoff.mk
 include mk/ir.mk
 include mk/glitch.mk
 include mk/power.mk
+include mk/antenna.mk

@@ -1,5 +1,7 @@
 # Last step of the eco stage: antenna repair on the routed block, in a session
-# of its own. Each net that breaks the ratio on Metal2 first gets a diode
+# of its own. The SRAM inputs and SRAM-driven gates that the stage's hold
+# buffers left without a diode beside them get one first
+# (flow/macro_diodes.tcl). Each net that breaks the ratio on Metal2 first gets a diode
 # under its longest Metal2 wire, joined by a drawn via (wire_diodes in
 # flow/eco_route.tcl); this must come before the session's first
 # detailed_route, since the router writes its own copy of the wires back
@@ -13,17 +15,27 @@ file mkdir $work
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 
+set ::macro_diodes_procs_only 1
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
+
 set count [check_antennas -report_file $work/antenna_wire.rpt]
-if {$count == 0} {
-  puts "antenna: no violation"
+set needs [llength [macro_diode_needs 0]]
+if {$count == 0 && $needs == 0} {
+  puts "antenna: no violation, every SRAM input and SRAM-driven gate has its diode"
+  macro_diode_report
   file copy -force $::env(ODB) $::env(OUT)
   exit
 }
 
+# Diodes for the SRAM pins and gates that the stage's hold buffers left
+# without one (flow/macro_diodes.tcl), legalized, with the wires of the
+# nets whose cells moved taken out for the router.
 eco_open
+set added [macro_diodes 0]
 detailed_placement
 check_placement
 source $::env(PROJECT_ROOT)/flow/decap.tcl
+eco_unwire [ord::get_db_block]
 global_route -end_incremental
 set placed [wire_diodes $work/antenna_wire.rpt]
 check_placement
@@ -41,6 +53,8 @@ if {$left > 0} {
   set after [check_antennas -report_file $work/antenna_after.rpt]
   puts "antenna: $beside diodes beside gates, violations $left to $after"
 }
+puts "antenna: $added macro diodes added"
+macro_diode_report
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

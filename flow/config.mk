@@ -70,6 +70,9 @@ export HOLD_SLACK_MARGIN = 0.08
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# A diode beside each SRAM input and beside each gate that an SRAM output
+# drives, placed before global routing (flow/macro_diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_diodes.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
 # No antenna repair rounds after detailed routing: the eco stage's last
 # step repairs them all (flow/antenna_wire.tcl). In run signoff_r13 the

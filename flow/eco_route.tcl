@@ -75,6 +75,20 @@ proc clear_around {block pin} {
   puts "eco: wires of $cleared nets around $pin taken out"
 }
 
+# the wires of each net whose pins or cells changed since eco_open go, for
+# the router to draw again
+proc eco_unwire {block} {
+  set changed 0
+  dict for {name pins} [net_state $block] {
+    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "eco: $changed nets changed"
+  return $changed
+}
+
 proc eco_close {work} {
   set block [ord::get_db_block]
   detailed_placement
@@ -88,14 +102,7 @@ proc eco_close {work} {
   repair_antennas -ratio_margin 30
   check_placement
 
-  set changed 0
-  dict for {name pins} [net_state $block] {
-    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  puts "eco: $changed nets changed"
+  eco_unwire $block
 
   # Antenna repair waits for the stage's last step (flow/antenna_wire.tcl):
   # each round costs a pass of the router, and a later step's routing can

@@ -122,7 +122,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$1 >$(SIGNOFF_LOGS)/$${1%% *}.log 2>&1 || status=$$?; \
 	  echo $$status >$(SIGNOFF_LOGS)/$${1%% *}.status; \
 	}; \
-	for name in "four-state NETLIST=$(FINAL_NETLIST)" scan-shift bist-netlist check-floorplan; do \
+	for name in "four-state NETLIST=$(FINAL_NETLIST)" scan-shift bist-netlist check-floorplan antenna-strict; do \
 	  check "$$name" & \
 	done; \
 	signoff run $(CONFIG) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) $(if $(RECORD),--record) \
@@ -137,7 +137,7 @@ signoff:
 	  check $$name; \
 	done; \
 	wait; \
-	for name in four-state scan-shift bist-netlist check-floorplan clock-check views ir-maps; do \
+	for name in four-state scan-shift bist-netlist check-floorplan antenna-strict clock-check views ir-maps; do \
 	  verdict $$name $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo 1); \
 	done; \
 	python3 scripts/integration_figures.py $(BUILD) >$(SIGNOFF_LOGS)/figures.txt 2>&1 \
