@@ -19,7 +19,7 @@ set ::macro_diodes_procs_only 1
 source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
 
 set count [check_antennas -report_file $work/antenna_wire.rpt]
-set needs [llength [macro_diode_needs 0]]
+set needs [llength [macro_diode_needs $::macro_diode_radius]]
 if {$count == 0 && $needs == 0} {
   puts "antenna: no violation, every SRAM input and SRAM-driven gate has its diode"
   macro_diode_report
@@ -31,7 +31,7 @@ if {$count == 0 && $needs == 0} {
 # without one (flow/macro_diodes.tcl), legalized, with the wires of the
 # nets whose cells moved taken out for the router.
 eco_open
-set added [macro_diodes 0]
+set added [macro_diodes $::macro_diode_radius]
 detailed_placement
 check_placement
 source $::env(PROJECT_ROOT)/flow/decap.tcl

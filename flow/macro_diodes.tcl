@@ -14,10 +14,13 @@
 # (flow/antenna_wire.tcl) calls macro_diodes again, for the nets that its
 # hold buffers split.
 
-set ::macro_diode_radius 25.0
-# a new diode is made where none lies within this distance before
-# legalization, which then moves some by a few microns
+# A new diode is made before global routing where none lies within
+# macro_diode_reach of the pin or gate. Legalization then takes the pins'
+# diodes out of the macro's halo (10 um, where no row runs) to the nearest
+# free sites, so the layout's own account (macro_diode_report) and the eco
+# stage's top-up allow macro_diode_radius.
 set ::macro_diode_reach 15.0
+set ::macro_diode_radius 50.0
 
 # the diodes already on a net, as cell centres
 proc net_diodes {net} {
@@ -42,13 +45,13 @@ proc diode_within {diodes x y reach} {
 # Every place that wants a diode: each SRAM input pin, and each gate that an
 # SRAM output drives, as {net px py name x y}, with px, py the point served
 # and x, y where a new diode goes before legalization. An input pin's diode
-# goes straight out from the macro's edge that holds the pin, past the halo;
-# a gate's diode on the gate's cell.
-proc macro_diode_places {halo} {
+# goes in the row against the macro's edge that holds the pin, for
+# legalization to take to the nearest free site; a gate's diode on the
+# gate's cell.
+proc macro_diode_places {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set height [expr {round(3.78 * $dbu)}]
-  set away [expr {round($halo * $dbu)}]
   set places {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -62,9 +65,9 @@ proc macro_diode_places {halo} {
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$py - [$macro yMin] < [$macro yMax] - $py} {
-          set y [expr {[$macro yMin] - $away - $height}]
+          set y [expr {[$macro yMin] - $height}]
         } else {
-          set y [expr {[$macro yMax] + $away}]
+          set y [expr {[$macro yMax]}]
         }
         lappend places [list $net $px $py "[$inst getName]/[[$iterm getMTerm] getName]" \
           [expr {$px - round(0.68 * $dbu)}] $y]
@@ -85,31 +88,31 @@ proc macro_diode_places {halo} {
   return $places
 }
 
-# the places with no diode within macro_diode_reach
-proc macro_diode_needs {halo} {
+# the places with no diode within reach (um)
+proc macro_diode_needs {reach_um} {
   set block [ord::get_db_block]
-  set reach [expr {round($::macro_diode_reach * [$block getDbUnitsPerMicron])}]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set needs {}
-  foreach place [macro_diode_places $halo] {
+  foreach place [macro_diode_places] {
     lassign $place net px py
     if {![diode_within [net_diodes $net] $px $py $reach]} { lappend needs $place }
   }
   return $needs
 }
 
-# Creates the missing diodes, PLACED at their wanted spots for the caller's
-# detailed_placement. A need whose net already got a diode within reach in
-# this call is skipped (pins of one net side by side). Returns the number
-# created.
-proc macro_diodes {halo} {
+# Creates the diodes missing within reach (um), PLACED at their wanted spots
+# for the caller's detailed_placement. A need whose net already got a diode
+# within reach in this call is skipped (pins of one net side by side).
+# Returns the number created.
+proc macro_diodes {reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($::macro_diode_reach * $dbu)}]
+  set reach [expr {round($reach_um * $dbu)}]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} { error "macro_diodes: no sg13g2_antennanp" }
   set number 0
   set created 0
-  foreach need [macro_diode_needs $halo] {
+  foreach need [macro_diode_needs $reach_um] {
     lassign $need net px py name x y
     if {[diode_within [net_diodes $net] $px $py $reach]} continue
     while {[$block findInst ANTENNA_MACRO_$number] ne "NULL"} { incr number }
@@ -134,7 +137,7 @@ proc macro_diode_report {} {
   set worst 0
   set places 0
   set missing {}
-  foreach place [macro_diode_places 0] {
+  foreach place [macro_diode_places] {
     lassign $place net x y name
     set best ""
     foreach diode [net_diodes $net] {
@@ -158,10 +161,11 @@ proc macro_diode_report {} {
 # as the flow's hook before global routing; flow/antenna_wire.tcl sets
 # ::macro_diodes_procs_only and reads the procedures alone
 if {![info exists ::macro_diodes_procs_only]} {
-  set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-  macro_diodes $halo
   source $::env(PROJECT_ROOT)/flow/buffer_padding.tcl
+  macro_diodes $::macro_diode_reach
   detailed_placement
+  # a second diode where legalization took the first beyond the radius
+  if {[macro_diodes $::macro_diode_radius] > 0} { detailed_placement }
   check_placement
   macro_diode_report
 }
