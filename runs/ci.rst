@@ -150,3 +150,9 @@ PDK_ROOT=$PDK_ROOT bash .ci/run``, where EMPTY is a new empty folder:
      - ``ci: 5 passed, 0 failed`` (bench 401 s, model 10 s, flow 611 s,
        early 136 s, floorplan 3 s)
      - 19.4 min, ``nice -n 10`` beside global routing of ``signoff_r15``
+   * - 326f2bb
+     - ``ci: 6 passed, 0 failed`` (bench 378 s, model 17 s, flow 848 s,
+       early 201 s, floorplan 6 s, antenna 14 s); the new step runs the
+       strict antenna check on three small layouts
+     - 24.4 min, ``nice -n 10`` beside global and detailed routing of
+       ``signoff_r16``
