@@ -281,6 +281,43 @@ repeaters above row B (``runs/ir_virus.rst``), and its excess over the
 mean is what the stack term gives at more than ten times the mean
 current.
 
+Antennas
+--------
+
+``check_antennas`` reads an SRAM pin as the technology LEF describes it,
+but the GDS holds the macro's own wire behind each pin, and a driver
+inside the macro joins its net only from the metal that reaches its
+diffusion. So a net across a macro's edge can break the kit's
+cumulative rule (Ant.b, a metal to gate area ratio of 200) in the GDS
+while ``check_antennas`` passes it.
+
+``flow/macro_diodes.tcl``, the flow's hook before global routing, puts
+an ``sg13g2_antennanp`` on the net of each SRAM input pin and beside
+each gate that an SRAM output drives, unless one of the same net is
+already within 15 um (pins of one net side by side share it), and
+legalizes them. The pins' diodes go to the row against the macro edge
+and are taken by legalization past the 10 um halo, where no row runs,
+to the nearest free sites. Any pin or gate left more than 50 um from a
+diode of its net gets a second one. The eco stage's antenna step
+(``flow/antenna_wire.tcl``) applies the 50 um rule again after its hold
+buffers, which split some of those nets, before its own repair of what
+``check_antennas`` reports.
+
+``make antenna-strict`` runs the kit's antenna deck on the GDS in a
+stricter reading (``scripts/antenna_strict.sh``): a layer's metal counts
+against a gate for as long as no diffusion, neither diode nor driver,
+joins the gate's piece of the net on that layer or below. The kit's deck
+exempts a whole net once a diffusion sits anywhere on it, which passes a
+gate whose driver only a higher metal reaches. The deck is edited at run
+time from the kit's copy, and ``scripts/antenna_report.py`` fails on any
+ratio over 220 and on any item of the other antenna rules, and lists
+the ratios from 200 to 220, which may stand. Each transistor gate is an
+item of its own, so an input usually appears twice, as its n and p
+gates. ``scripts/antenna_gates.tcl`` names the cell at each gate. The
+check is one of ``make signoff``'s own checks; ``make
+antenna-strict-test`` runs it on three small layouts in CI and shows it
+fail on a ratio of 306 and pass at 210 and with a diode.
+
 Clocks
 ------
 

@@ -179,7 +179,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants through `signoff`, model tests, flow through placement with its checks, early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: bench, coverage and mutants through `signoff`, model tests, flow through placement with its checks, early sign-off, the floorplan check and the strict antenna check's test on three small layouts |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make eco` | the flow stages; `make eco` renames the clock nets, takes out the tree builder's delay buffers where they widen the extracted pixel tree's skew, trims the test clock's delay chains, then swaps overloaded drivers and repairs setup and hold on the routed block in each mode, and writes the layout that sign-off reads |
 | `make signoff` | the whole level from a clean checkout: flow, `signoff run` (`RECORD=1` writes `runs/signoff.csv`), every own check and the hand-off views |
@@ -188,7 +188,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make power-groups BUILD=...`, `make clock-power ODB=...`, `make glitch-power BUILD=...` | power over the virus window by group, an estimate of the clock tree's power on a stage's database, and the glitch share from a timed gate-level simulation (an estimate) |
 | `scripts/ir_regrid.tcl` | the grid of a routed database rebuilt from another grid script, for IR maps of a grid change |
 | `make check-floorplan`, `make early` | floorplan targets and early sign-off on the placed database |
-| `make four-state`, `make scan-shift`, `make bist-netlist`, `make clock-check` | the project's own checks |
+| `make four-state`, `make scan-shift`, `make bist-netlist`, `make clock-check`, `make antenna-strict` | the project's own checks; `make antenna-strict` runs the kit's antenna deck on the GDS in a stricter reading, over half an hour (`doc/floorplan.rst`, *Antennas*), and `make antenna-strict-test` shows it fail on a bad small layout |
 | `python3 -m pytest -q tests` | reference model tests |
 
 `build/` holds every result and may be a link to a cache folder. Every
