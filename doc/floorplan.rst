@@ -318,6 +318,13 @@ check is one of ``make signoff``'s own checks; ``make
 antenna-strict-test`` runs it on three small layouts in CI and shows it
 fail on a ratio of 306 and pass at 210 and with a diode.
 
+In run ``signoff_r16`` the hook placed 2,846 diodes for 4,176 SRAM pins
+and SRAM-driven gates, the eco stage added 186, and six pins ended more
+than 50 um from their nearest diode. The strict check found no gate at a
+ratio of 200 or more in that run's final GDS (``runs/signoff_r16.rst``).
+On the same run's layout before the eco stage it listed 58 gates, each
+on one of the 28 nets that ``check_antennas`` also reported there.
+
 Clocks
 ------
 

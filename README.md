@@ -24,7 +24,25 @@ from the current flow, run `signoff_r15`, is `doc/images/layout_r15.png`
 ## Status
 
 The figures in this section are those of the run records at the commit
-that added `runs/signoff_r15.rst`, and each names its run.
+that added `runs/signoff_r16.rst`, and each names its run.
+
+**Antennas across the SRAM edges are repaired in the flow, and the
+layout of the current flow fails sign-off on two slews.** The GDS of
+`signoff_r15` broke the kit's antenna rule on one net once the macros'
+own metal and gates were counted, which `check_antennas` does not see.
+The flow now puts a diode beside each SRAM input and each gate that an
+SRAM output drives before global routing, and tops them up after the eco
+stage's hold buffers (`flow/macro_diodes.tcl`). `make antenna-strict`,
+a new own check of `make signoff`, runs the kit's antenna deck on the
+GDS in a stricter reading (`doc/floorplan.rst`, *Antennas*). Run
+`signoff_r16`, `make signoff NUM_CORES=12 RECORD=1` of 326f2bb, passed
+it with no gate at a ratio of 200 or more (`runs/signoff_r16.rst`). The
+same run's sign-off fails: electrical fails on the slew of two SRAM data
+pins at the slow corner, 0.6697 ns at `A_DIN[55]` of `u_state_lo_2` and
+0.6304 ns at `A_DIN[51]` of `u_motion_0`, against 0.5952 ns. Each is
+driven by a weak hold delay cell far from the pin, which the eco stage
+reports and does not mend, and the pin's diode adds to the load. This is
+open. Six SRAM pins ended more than 50 um from their nearest diode.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
 faults found by simulation at the ports are mended, each with a test
@@ -49,8 +67,8 @@ second `tck` edge after `trst_n`. The specification, interface and
 integration notes state the repaired behaviour and thirteen cases that
 were open before.
 
-**The layout of the repaired RTL passes sign-off and every own check.**
-The current flow's run is `signoff_r15`: `make signoff NUM_CORES=12
+**Before the antenna change, the layout of the repaired RTL passed
+sign-off and every own check.** That was run `signoff_r15`: `make signoff NUM_CORES=12
 RECORD=1` in a clean clone of ede83ad with an empty build folder, from
 synthesis to the own checks without a stop, gave **SIGNOFF PASS** with
 29 checks passed, and four-state, scan shift, netlist BIST, floorplan,
@@ -97,6 +115,18 @@ Open items (`tb/pending`):
 
 Other open or weak points:
 
+* sign-off's electrical check fails on `signoff_r16` (above): two SRAM
+  data pins at 0.6697 and 0.6304 ns of slew against 0.5952 ns, each
+  behind a `sg13g2_dlygate4sd3_1` hold cell that the eco stage lists as
+  over its limit with no larger size; the stage has no step that
+  buffers such a net or moves the cell;
+* six SRAM inputs of `signoff_r16` have no diode within 50 um
+  (`runs/signoff_r16.rst`); the strict antenna check passed with them;
+* `make antenna-strict` gives the kit's rules only as its deck, edited
+  in three places at run time; on `signoff_r16`'s layout before the eco
+  stage it found no net that `check_antennas` had not; the net that
+  only the stricter reading shows was reported on `signoff_r15`'s GDS,
+  which is no longer at hand, and the check was not run on it here;
 * setup has +0.032 ns at the slow corner in `func` on `signoff_r15`
   (+0.008 ns on `signoff_r14`), short of the +0.15 ns that the hand-off
   asks for; the worst endpoint is `u_pixel_input/processing` from
@@ -114,9 +144,10 @@ Other open or weak points:
 * the clock check on a global-route database reads about 0.5 ns more
   insertion than the extracted figures.
 
-CI (`.ci/run`) passed from a clean clone of commit 0aa49aa with an empty
-HOME: 5 steps in 19.4 minutes (`runs/ci.rst`). The commits after it
-change only records and documents. CI does not run the clock tree or any
+CI (`.ci/run`) passed from a clean clone of commit 326f2bb with an empty
+HOME: 6 steps in 24.4 minutes, the new one the strict antenna check's
+test (`runs/ci.rst`). The commits after it change only records and
+documents. CI does not run the clock tree or any
 stage after it.
 
 ## Targets and results
@@ -204,7 +235,7 @@ in `runs/`. `doc/integration.rst` and the *Power grid* section of
 `doc/floorplan.rst` describe the layout of run `signoff_r12`, and
 `make check-docs BUILD=...` compares the run figures
 that they quote with a build folder (`runs/docs_check.rst`); it passed
-against `signoff_r12`'s build and was not run against `signoff_r15`'s,
-whose layout the current flow makes. The outline, clock-tree and
-tie-cell parts of `doc/floorplan.rst` describe the current flow, that of
-run `signoff_r15`.
+against `signoff_r12`'s build and was not run against `signoff_r15`'s
+or `signoff_r16`'s. The outline, clock-tree, tie-cell and antenna parts
+of `doc/floorplan.rst` describe the current flow, that of run
+`signoff_r16`.
