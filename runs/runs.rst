@@ -539,13 +539,13 @@ both over the core.
    * - ``signoff_r16``
      - ``make signoff NUM_CORES=12 RECORD=1`` of 326f2bb: diodes at the
        SRAM edges (``runs/signoff_r16.rst``)
-     - sign-off fails on electrical (two SRAM data pin slews at the slow
-       corner, 0.6697 and 0.6304 ns against 0.5952); strict antenna
-       check passed, no gate at a ratio of 200 or more
-     - +0.048 ns func slow (eco stage's own figure)
-     - 
-     - +0.061 ns (eco stage's own figure)
+     - SIGNOFF FAIL, 28 passed, electrical failed (two SRAM data pin
+       slews at the slow corner, 0.6697 and 0.6304 ns against 0.5952);
+       strict antenna check passed, no gate at a ratio of 200 or more
+     - +0.048 ns func slow (extracted)
+     - 0
+     - +0.062 ns fast
      - 0 (global route)
-     - drc not ended at the record
-     - 
-     - 
+     - 0 markers
+     - 0.970 mm2
+     - 54.0% routed

@@ -58,12 +58,38 @@ one round).
 Sign-off
 --------
 
-Every check that had ended by 07:06 passed but electrical: lock, design,
-size, structure, antenna, equiv, crossings, placement, parasitics,
-slack, corners, bench, grid, coverage, gatesim, constrained, clocks,
-exceptions, sdc, macros, power, mutants, rtl, ir, lvs and routing
-(4,246 s). The drc check was still running then, so the run's verdict
-can only be a failure, on electrical.
+::
+
+   PASS  routing      6 of 6 items passed, 4246 s
+   PASS  drc          3 of 3 items passed, 5993 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL mozarkite_xic (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is this run's record.
+
+==========================================  ======================  ======================
+Figure                                      ``signoff_r15``         ``signoff_r16``
+==========================================  ======================  ======================
+verdict                                     PASS, 29 passed         FAIL, 28 passed
+``power_mw`` over the virus window          145.77 mW               146.04 mW
+``clock_power_mw``                          17.56 mW                17.59 mW
+placed cells                                53,344                  56,644
+standard-cell area                          951,326 um2             970,386 um2
+utilization, routed                         53.7%                   54.0%
+setup, ``func`` slow / typical / fast       +0.032 / +1.731         +0.048 / +1.729
+                                            / +2.587 ns             / +2.587 ns
+setup, ``shift`` slow                       +14.027 ns              +14.021 ns
+hold, slow / typical / fast, both modes     +0.153 / +0.107         +0.158 / +0.117
+                                            / +0.034 ns             / +0.062 ns
+clock latency, worst (sign-off)             2.438 ns                2.439 ns
+clock skew (sign-off)                       0.396 ns                0.392 ns
+clock slew, worst at typical                86.6 ps                 92.6 ps
+port register skew, worst                   0.260 ns                0.258 ns
+IR drop, sign-off worst                     6.17 mV (0.51%)         6.03 mV (0.50%)
+wire length                                 3.38 m                  3.41 m
+==========================================  ======================  ======================
+
+The placed cells include the 3,239 antenna diodes.
 
 Electrical fails at the slow corner in both modes: the slew at
 ``u_state_lo_2/u_macro/A_DIN[55]`` is 0.6697 ns and at
@@ -76,12 +102,10 @@ neither buffers such a net nor moves the delay cell; that is open.
 
 Of the own checks, four-state, scan shift, netlist BIST, floorplan and
 the strict antenna check ended with status 0; clock check, views and IR
-maps follow sign-off and had not run when this was written.
+maps follow sign-off and had not ended when this was written.
 
 Not done
 --------
 
 * Electrical fails (above); no ECO was run on it.
-* ``RECORD=1`` writes ``runs/signoff.csv`` when the run ends, which it
-  had not when this was written; that file still holds ``signoff_r15``.
-  The layout picture is ``doc/images/layout_r16.png``.
+* The layout picture is ``doc/images/layout_r16.png``.

@@ -37,7 +37,7 @@ a new own check of `make signoff`, runs the kit's antenna deck on the
 GDS in a stricter reading (`doc/floorplan.rst`, *Antennas*). Run
 `signoff_r16`, `make signoff NUM_CORES=12 RECORD=1` of 326f2bb, passed
 it with no gate at a ratio of 200 or more (`runs/signoff_r16.rst`). The
-same run's sign-off fails: electrical fails on the slew of two SRAM data
+same run gave **SIGNOFF FAIL** with 28 checks passed: electrical fails on the slew of two SRAM data
 pins at the slow corner, 0.6697 ns at `A_DIN[55]` of `u_state_lo_2` and
 0.6304 ns at `A_DIN[51]` of `u_motion_0`, against 0.5952 ns. Each is
 driven by a weak hold delay cell far from the pin, which the eco stage
