@@ -100,9 +100,18 @@ already reported in its first step as over its limit with no larger size
 to take, and the net now also carries the pin's diode. The eco stage
 neither buffers such a net nor moves the delay cell; that is open.
 
-Of the own checks, four-state, scan shift, netlist BIST, floorplan and
-the strict antenna check ended with status 0; clock check, views and IR
-maps follow sign-off and had not ended when this was written.
+Own checks that ran beside sign-off:
+
+* ``make four-state``: PASS, no unknown control output in 1,591
+  ``pix_clk``, 271 ``ring_clk`` and 343 ``tck`` samples;
+* ``make scan-shift``: PASS, 8 chains of 1,017 to 1,018 flip-flops;
+* ``make bist-netlist``: PASS, done after 46.2 us with fail 000;
+  ``u_line_1`` stuck gave 080;
+* ``make check-floorplan``: clean, 52.3% after detailed placement;
+* ``make antenna-strict``: PASS (above).
+
+Clock check, views and IR maps follow sign-off and had not ended when
+this was written.
 
 Not done
 --------
