@@ -110,8 +110,10 @@ Own checks that ran beside sign-off:
 * ``make check-floorplan``: clean, 52.3% after detailed placement;
 * ``make antenna-strict``: PASS (above).
 
-Clock check, views and IR maps follow sign-off and had not ended when
-this was written.
+After sign-off, ``make clock-check`` gave CLOCK-TREE PASS: worst
+insertion 2.561 ns (``tck`` in ``shift``, slow) and worst skew 0.394 ns
+(``pix_clk`` in ``func``, slow), against 3.0 and 0.6 ns. Views and IR
+maps had not ended when this was written.
 
 Not done
 --------
