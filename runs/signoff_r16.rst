@@ -112,8 +112,10 @@ Own checks that ran beside sign-off:
 
 After sign-off, ``make clock-check`` gave CLOCK-TREE PASS: worst
 insertion 2.561 ns (``tck`` in ``shift``, slow) and worst skew 0.394 ns
-(``pix_clk`` in ``func``, slow), against 3.0 and 0.6 ns. Views and IR
-maps had not ended when this was written.
+(``pix_clk`` in ``func``, slow), against 3.0 and 0.6 ns. ``make views``
+gave VIEWS PASS: 19 views, 308 abstract pins, 6 models within 20 ps of
+the block at every port. ``make ir-maps`` had not ended when this was
+written, and its result is not recorded.
 
 Not done
 --------

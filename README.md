@@ -43,8 +43,9 @@ pins at the slow corner, 0.6697 ns at `A_DIN[55]` of `u_state_lo_2` and
 driven by a weak hold delay cell far from the pin, which the eco stage
 reports and does not mend, and the pin's diode adds to the load. This is
 open. Six SRAM pins ended more than 50 um from their nearest diode.
-Four-state, scan shift, netlist BIST, floorplan and the clock check
-(skew 0.394 ns, insertion 2.561 ns) passed on that run; setup is
+Four-state, scan shift, netlist BIST, floorplan, the clock check
+(skew 0.394 ns, insertion 2.561 ns) and the views passed on that run, and
+its IR maps were not recorded; setup is
 +0.048 ns and hold +0.062 ns.
 
 **The RTL was repaired and is frozen again at commit f0a9420.** Five
